@@ -1,0 +1,109 @@
+// Slice drain
+
+module slice_drain
+  import xbar_pkg::*;
+  import xbar_slice_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         clk_root,
+  input  logic                         reset,
+  input  logic                         scan_en,
+  input  logic                         stored,
+  input  logic [BANKS-1:0]             head_bank,
+  input  logic [FLIT_W-1:0]            read_word [BANKS],
+  input  logic                         out_credit,
+  output logic                         read,
+  output logic [BANKS-1:0]             read_bank,
+  output logic                         busy,
+  output logic                         out_valid,
+  output logic [FLIT_W-1:0]            out_flit,
+  output logic                         credit_return
+);
+
+  logic                     credit_in;
+  logic [L2_CREDIT_W-1:0]   credits;
+  logic                     credit_ready;
+  logic [L2_CREDIT_W:0]     credit_total;
+  logic [BANKS-1:0]         drain_bank;
+  logic                     drain_load;
+  logic                     drain_valid;
+  logic                     payload_enable;
+  logic                     payload_clock;
+  logic [FLIT_W-1:0]        drain_word;
+
+  // Read the head bank while an L2 credit is held
+  assign read = stored & credit_ready;
+  assign read_bank = head_bank & {BANKS{read}};
+
+  // Capture the returned L2 credits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= out_credit;
+    end
+  end
+
+  // Spend a credit on each read and add the captured return
+  assign credit_total = {1'b0, credits} + (L2_CREDIT_W+1)'(credit_in) - (L2_CREDIT_W+1)'(read);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= '0;
+      credit_ready <= 1'b0;
+    end else begin
+      credits <= credit_total[L2_CREDIT_W-1:0];
+      credit_ready <= credit_total != '0;
+    end
+  end
+
+  // Register the read bank for the drain multiplexer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_bank <= '0;
+      drain_valid <= 1'b0;
+    end else begin
+      drain_bank <= read_bank;
+      drain_valid <= drain_load;
+    end
+  end
+
+  assign drain_load = |drain_bank;
+
+  // Select the word read in the previous cycle
+  always_comb begin
+    drain_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      drain_word |= read_word[b] & {FLIT_W{drain_bank[b]}};
+    end
+  end
+
+  // Clock the payload only when a word arrives, so out_flit holds between flits
+  assign payload_enable = drain_load | reset;
+
+  clock_gate u_payload_gate (
+    .clk_in(clk_root),
+    .enable(payload_enable),
+    .test_enable(scan_en),
+    .clk_out(payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    out_flit <= drain_word;
+  end
+
+  // Return the credit with the flit, both at D+1
+  assign out_valid = drain_valid;
+  assign credit_return = drain_valid;
+
+  assign busy = drain_load | drain_valid | credit_in;
+
+  // Check the credit count stays in range
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (credit_total <= (L2_CREDIT_W+1)'({L2_CREDIT_W{1'b1}}))
+      else $error("L2 credit count out of range");
+    end
+  end
+
+endmodule
