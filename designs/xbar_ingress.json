@@ -1,0 +1,76 @@
+{
+  "top": "xbar_ingress",
+  "files": [
+    "rtl/slice/xbar_slice_pkg.sv",
+    "rtl/common/xbar_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/ingress/ingress_*.sv",
+    "rtl/ingress/xbar_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "xbar_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_64x256.sv",
+      "rtl/common/sram_64x28.sv",
+      "rtl/slice/slice_*.sv",
+      "rtl/slice/xbar_slice.sv",
+      "rtl/top/xbar_*.sv",
+      "model/xbar_model.sv",
+      "tb/xbar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hotspot",
+      "+test=stream",
+      "+test=l2_credits",
+      "+test=apb",
+      "+test=fabric_reset",
+      "+test=apb_reset",
+      "+test=idle",
+      "+test=single",
+      "+test=random",
+      "+test=scan_reset"
+    ],
+    "instance": "dut.u_ingress"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xbar_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xbar_ingress/config.mk",
+    "sdc": [
+      "constraints/xbar_ingress_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Survey of core switch designs and algorithms"
+    ]
+  }
+}
