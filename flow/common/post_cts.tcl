@@ -1,0 +1,17 @@
+# Timing repair on the built tree
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,66 @@
+include = "signoff/xbar_slice.limits.toml"
+design = "designs/xbar_slice.json"
+
+[files]
+synth = "build/slice/results/asap7/xbar_slice/base/1_2_yosys.v"
+odb = "build/slice/results/asap7/xbar_slice/base/6_final.odb"
+gds = "build/slice/results/asap7/xbar_slice/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after the floorplan"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_slice.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Port budgets of the slice, derived from the top floorplan in the specification (Port budgets of the partitions)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["land_*", "wake"]
+modes = ["func"]
+input_ns = [0.07, 0.300]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.300]
+
+[[timing.port]]
+name = ["credit_return"]
+modes = ["func"]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["out_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["out_valid", "out_flit*"]
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
