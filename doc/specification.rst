@@ -717,21 +717,31 @@ Cell counts
    * - ``xbar_slice``
      - 4
      - 24,000
-     -
+     - 13,972 at ``BANKS`` = 4 (11,603 at 3, 15,868 at 5)
    * - ``xbar_ingress``
      - 1
      - 21,000
-     -
+     - 32,562
    * - ``xbar_top``, own logic
      - 1
      - 9,000
-     -
-   * - all, as placed
+     - 7,203
+   * - all
      -
      - 126,000
-     -
+     - 95,653
 
-The synthesized column is filled from the first synthesis run of each level.
+The synthesized counts come from the flow's synthesis of each level (``make slice-synth``, ``ingress-synth`` and
+``top-synth``), with the scan flops not yet swapped. The counts at ``BANKS`` = 3 and 5 come from the same synthesis of
+a copy of the RTL with only the slice package changed. These are the corrected sizes of the design.
+
+``BANKS`` stays at 4. No accepted value brings the slice near the planned 24,000 cells, because the slice is
+dominated by its landing registers and write multiplexers, which do not scale with the bank count. At 5 the slice
+would be nearer the estimate, but it would hold 40 SRAMs where the requirements place 32. The cycle model of the
+uniform workload (``model/throughput_model.py``, ten seeds) gives a mean of 3.939 flits a cycle at 5 banks against
+3.938 at 4, because the drain still takes one flit a cycle, so the fifth bank buys no throughput. The ingress is
+larger than planned because its 32 queue entries of 285 bits are flip-flops with their own clock gates and read
+multiplexers.
 
 Decisions
 =========

@@ -36,31 +36,25 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["land_*", "wake"]
-modes = ["func"]
 input_ns = [0.07, 0.300]
 
 [[timing.port]]
 name = ["rst_n"]
-modes = ["func"]
 input_ns = [0.02, 0.300]
 
 [[timing.port]]
 name = ["credit_return"]
-modes = ["func"]
 output_ns = [0.0, 0.150]
 
 [[timing.port]]
 name = ["out_credit"]
-modes = ["func"]
 input_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["out_valid", "out_flit*"]
-modes = ["func"]
 output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]

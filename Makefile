@@ -1,0 +1,40 @@
+# Opotiki-XBAR build
+
+PROJECT_ROOT := $(abspath .)
+SIGNOFF_CORES ?= 4
+SIGNOFF = signoff run -j $(SIGNOFF_CORES)
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all ci ci-function ci-flow ci-early ci-check model signoff
+
+all: slice-place ingress-place top-place
+
+# Checks of every landing: function at every level, the slice through placement, early constraints, floorplan
+ci: ci-function ci-flow ci-early ci-check
+	@echo "ci: all checks passed"
+
+# Run the bench and mutants through signoff at every level
+ci-function:
+	$(SIGNOFF) signoff/xbar_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) signoff/xbar_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) signoff/xbar_ingress.toml --only lock,design,bench,mutants --out build/signoff/ci_ingress_function
+
+# Place the slice, and synthesize the other levels for their early checks
+ci-flow: slice-place ingress-synth top-synth
+
+# Hold each level's constraints and taps to its limits
+ci-early: ci-flow
+	$(SIGNOFF) signoff/xbar_slice.toml --early $(slice_RESULTS)/3_place.odb --out build/signoff/ci_slice_early
+	$(SIGNOFF) signoff/xbar_ingress.toml --early $(ingress_RESULTS)/1_2_yosys.v --out build/signoff/ci_ingress_early
+	$(SIGNOFF) signoff/xbar_top.toml --early $(top_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+
+# Hold the placed slice to the floorplan and scan targets, and show the check fails on a bad input
+ci-check: ci-flow
+	$(MAKE) slice-check
+	$(MAKE) check-negative
+
+# Protocol models, outside CI
+model:
+	model/run_models.sh build/model
