@@ -71,9 +71,9 @@ set l2_outputs [get_ports {out_valid out_flit*}]
 set_output_delay {*}$outside -max 375 $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
 
-# Scan, from the top's scan ports on the east edge
+# Scan, from the top's scan ports on the east edge, at 43% of the period in either mode
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 4300 $scan_inputs
+set_input_delay {*}$outside -max [expr {0.43 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 4300 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.43 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -19,3 +19,51 @@ sdc = ["constraints/xbar_ingress_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/xbar_ingress_shift.sdc"]
+
+# Port budgets of the ingress, derived from the top floorplan in the specification (Port budgets of the partitions)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["in*_valid", "in*_flit*"]
+modes = ["func"]
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = ["in*_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.465]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["bcast_*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["slice_credit*"]
+modes = ["func"]
+input_ns = [0.02, 0.100]
+
+[[timing.port]]
+name = ["port_enable*", "settings_valid", "rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.300]
+
+[[timing.port]]
+name = ["accept*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 43.0]
+output_pct = [0.0, 43.0]
+
+[[timing.port]]
+name = ["in*", "bcast_*", "slice_credit*", "port_enable*", "settings_valid", "rst_n", "accept*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -56,5 +56,5 @@ output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["scan_*"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.3]
+input_pct = [0.0, 43.0]
+output_pct = [0.0, 43.0]

@@ -1,0 +1,106 @@
+# Flow targets by level
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+# Keep DFFHQx4 out of synthesis, because it has no scan twin
+# The platform sets this list with '=', so it is given on make's command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Stages
+# level: the build folder's name; design: the top module, whose config is flow/DESIGN/config.mk
+define LEVEL
+$(1)_CONFIG = $(PROJECT_ROOT)/flow/$(2)/config.mk
+$(1)_WORK = $(PROJECT_ROOT)/build/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(2)/base
+$(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(2)/base
+$(1)_RUN = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(NUM_CORES) \
+  DONT_USE_CELLS="$$(DONT_USE_CELLS)"
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-check
+
+$(1)-synth:
+	$$($(1)_RUN) synth
+
+$(1)-floorplan:
+	$$($(1)_RUN) floorplan
+
+$(1)-place:
+	$$($(1)_RUN) place
+
+$(1)-cts:
+	$$($(1)_RUN) cts
+
+$(1)-grt:
+	$$($(1)_RUN) grt
+
+$(1)-route:
+	$$($(1)_RUN) route
+
+$(1)-final:
+	$$($(1)_RUN) finish
+
+# Write the abstract from the placed design, so that the top can start before this level is routed
+$(1)-abstract: $(1)-place
+	$$($(1)_RUN) ABSTRACT_SOURCE=3_place do-generate_abstract
+	cp $$($(1)_RESULTS)/$(2).lef $$($(1)_WORK)/$(2).lef
+
+# Hold the placed design to the floorplan and scan targets
+$(1)-check:
+	CHECK_DESIGN=$(2) CHECK_ODB=$$($(1)_RESULTS)/3_place.odb CHECK_CONFIG=$$($(1)_CONFIG) \
+	  CHECK_REPORTS=$$($(1)_REPORTS) $$(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Rerun a stage and those after it, for example slice-clean-place
+$(1)-clean-%:
+	$$($(1)_RUN) clean_$$*
+endef
+
+# Slice partition
+$(eval $(call LEVEL,slice,xbar_slice))
+
+# Channel usage on M3 and M5 after global routing
+.PHONY: slice-channel
+slice-channel: slice-grt
+	CHANNEL_ODB=$(slice_RESULTS)/5_1_grt.odb $(OPENROAD) $(PROJECT_ROOT)/flow/xbar_slice/channel.tcl \
+	  | tee $(slice_REPORTS)/channel.rpt
+
+# Check that the floorplan check fails on a config with the wrong top routing layer
+.PHONY: check-negative
+check-negative:
+	mkdir -p $(PROJECT_ROOT)/build/check
+	if CHECK_DESIGN=xbar_slice CHECK_ODB=$(slice_RESULTS)/3_place.odb \
+	  CHECK_CONFIG=$(PROJECT_ROOT)/tests/cases/check_floorplan_top_layer/config.mk CHECK_REPORTS=$(slice_REPORTS) \
+	  $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(PROJECT_ROOT)/build/check/top_layer.log 2>&1; then \
+	  echo "check-negative: the check passed a wrong top layer"; exit 1; \
+	else \
+	  grep FAIL $(PROJECT_ROOT)/build/check/top_layer.log; echo "check-negative: failed as expected"; \
+	fi
+
+# Ingress partition
+$(eval $(call LEVEL,ingress,xbar_ingress))
+
+# Top level
+$(eval $(call LEVEL,top,xbar_top))
+
+# Early global route of the top with the partitions as blocks, with the congestion picture
+.PHONY: top-early-route
+top-early-route: top-place
+	EARLY_RESULTS=$(top_RESULTS) EARLY_REPORTS=$(top_REPORTS) xvfb-run -a openroad -gui -no_init -threads $(NUM_CORES) \
+	  $(PROJECT_ROOT)/flow/xbar_top/early_route.tcl | tee $(top_REPORTS)/early_route.log
+
+# Repair timing on the placed partitions and top, to judge placed timing ahead of the clock tree
+.PHONY: ingress-place-repair top-place-repair
+ingress-place-repair:
+	$(ingress_RUN) place_repair_timing
+
+top-place-repair:
+	$(top_RUN) place_repair_timing
+
+# Write the ingress abstract and timing views from the repaired placement, for the top
+.PHONY: ingress-views
+ingress-views: ingress-place-repair
+	$(ingress_RUN) ABSTRACT_SOURCE=3_6_place_repair_timing do-generate_abstract
+	cp $(ingress_RESULTS)/xbar_ingress.lef $(ingress_WORK)/xbar_ingress.lef

@@ -1,0 +1,53 @@
+# Ingress partition flow settings
+
+PROJECT_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = xbar_ingress
+export DESIGN_NICKNAME = xbar_ingress
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/slice/xbar_slice_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/common/xbar_pkg.sv \
+                       $(filter-out %/xbar_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/ingress/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/xbar_ingress_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+# Leave adders to the generic map and ABC, since the platform's full-adder map builds ripple chains
+export ADDER_MAP_FILE :=
+
+# Corners for placement and repair, slow for setup and fast for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan: a strip 530 um wide under the top's north edge. The first synthesis gave
+# 5,066 um2 of cells with 11,595 flops, and the scan swap that follows the floorplan adds
+# 0.0729 um2 a flop (DFFHQNx1 to SDFHx1), or 845 um2, with 23 um2 of taps: 5,934 um2 in all.
+# At 58% that needs 10,231 um2 of core, which over a core 527.84 um wide is 19.38 um, or
+# 72 rows of 0.27 um (19.44 um). The core sits 1.08 um inside the die on every side, which
+# leaves room for the edge pins and the end caps.
+export DIE_AREA = 0 0 530.00 21.60
+export CORE_AREA = 1.08 1.08 528.92 20.52
+export PDN_TCL = $(FLOW_DIR)/xbar_ingress/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/xbar_ingress/floorplan.tcl
+export SCAN_CHAINS = clk 0 33
+
+# Routing stops at M5 so that the top can run the broadcast over the strip on M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_ingress/pins.tcl
+export PLACE_DENSITY = 0.72
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,75 @@
+# Top level flow settings
+
+PROJECT_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = xbar_top
+export DESIGN_NICKNAME = xbar_top
+
+# Synthesis, with both partitions as black boxes
+RTL_PACKAGES = $(PROJECT_ROOT)/rtl/slice/xbar_slice_pkg.sv $(PROJECT_ROOT)/rtl/common/xbar_pkg.sv
+export VERILOG_FILES = $(RTL_PACKAGES) \
+  $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+  $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/ingress/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = xbar_ingress xbar_slice
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/xbar_top/synth_blackboxes.tcl
+# The slice RTL is read for its ports, so its SRAMs need their Liberty as black boxes too
+export ADDITIONAL_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/xbar_top_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+# Leave adders to the generic map and ABC, since the platform's full-adder map builds ripple chains
+export ADDER_MAP_FILE :=
+
+# Partition views: abstracts from each partition's own build, and its Liberty once written
+INGRESS_VIEWS ?= $(PROJECT_ROOT)/build/ingress
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice
+INGRESS_LEF ?= $(INGRESS_VIEWS)/xbar_ingress.lef
+SLICE_LEF ?= $(SLICE_VIEWS)/xbar_slice.lef
+export ADDITIONAL_LEFS = $(INGRESS_LEF) $(SLICE_LEF)
+PARTITION_SLOW_LIBS = $(wildcard $(INGRESS_VIEWS)/results/asap7/xbar_ingress/base/xbar_ingress_slow.lib \
+  $(SLICE_VIEWS)/results/asap7/xbar_slice/base/xbar_slice_slow.lib)
+PARTITION_FAST_LIBS = $(wildcard $(INGRESS_VIEWS)/results/asap7/xbar_ingress/base/xbar_ingress_fast.lib \
+  $(SLICE_VIEWS)/results/asap7/xbar_slice/base/xbar_slice_fast.lib)
+
+# Corners for placement and repair, slow for setup and fast for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+
+# Floorplan: 540 um wide for the ingress strip of 530 um and four slices of 111.56 um with
+# channels of 12 um. The height is 829 rows (223.83 um) for a slice of 155.25 um, the strip
+# of 21.6 um and a band of 46.98 um between them, inside a margin of 1.08 um. The band's
+# height is set by its east-west tracks for the broadcast, not by the cells in it.
+export DIE_AREA = 0 0 540.00 225.99
+export CORE_AREA = 1.08 1.08 538.92 224.91
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/xbar_top/floorplan.tcl
+export SCAN_CHAINS = clk 69 8 pclk 77 1
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/xbar_top/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_top/pins.tcl
+export PLACE_DENSITY = 0.40
+# The ports that meet a partition pin connect straight to it, and the partition buffers its own ports
+export DONT_BUFFER_PORTS = 1
+# Inflating cells can't relieve the broadcast between fixed partition pins, and the routability loop diverged
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: signals up to M8, and M9 for supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M8
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,40 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails for the top's own cells in the band and the channels
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+
+# Cross the die on M6, M7 and M8
+# M6 passes over the strip, whose M5 supply pins it meets, and stops at the slices.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+# Keep M8 straps 50 um apart, since M8 carries the broadcast over the slice row
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+
+# Feed from the bumps on M9, a rail every 50 um
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+
+# Join the layers
+# V6 and V8 cuts get a wider pitch than pdngen's own, which breaks the via spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the ingress M5 pins from M6
+define_pdn_grid -name ingress -voltage_domains CORE -macro -cells xbar_ingress
+add_pdn_connect -grid ingress -layers {M5 M6}
+
+# Join the slice M6 pins from M7
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells xbar_slice
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
