@@ -9,7 +9,10 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 .PHONY: all ci ci-function ci-flow ci-early ci-check model signoff
 
-all: slice-place ingress-place top-place
+all: top-early-route pictures
+
+# Place the top on the partitions' placed abstracts
+top-place: slice-abstract ingress-views
 
 # Checks of every landing: function at every level, the slice through placement, early constraints, floorplan
 ci: ci-function ci-flow ci-early ci-check
@@ -37,4 +40,4 @@ ci-check: ci-flow
 
 # Protocol models, outside CI
 model:
-	model/run_models.sh build/model
+	model/run_models.sh

@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Setup and hold figures are at the SS corner with
+5% OCV and the 27 ps and 10 ps uncertainties, with ideal clocks unless the stage is past the clock tree. Area is
+standard-cell area without the macros. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 10 10 10 10 8 10
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``xbar_slice``
+     - `slice placement`_ 1
+     - global route
+     - -0.77
+     - -0.77
+     - -0.23
+     - 0
+     - -
+     - 2,663
+   * - ``xbar_ingress``
+     - `ingress placement`_ 1
+     - placement, repaired
+     - -27.7
+     - -145
+     - +6.4 (FF)
+     - -
+     - -
+     - about 6,500
+   * - ``xbar_top``
+     - `top early route`_ 1
+     - global route
+     - -
+     - -
+     - -
+     - 152,998
+     - -
+     - -
+   * - ``xbar_top``
+     - `top early route`_ 2
+     - global route
+     - +142 (own logic)
+     - 0
+     - +19.5
+     - 418
+     - -
+     - 1,131 (synthesis)
+   * - ``xbar_top``
+     - `top early route`_ 3
+     - global route
+     - -
+     - -
+     - -
+     - 2,054
+     - -
+     - -
+
+.. _slice placement: slice_placement.rst
+.. _ingress placement: ingress_placement.rst
+.. _top early route: top_early_route.rst
+
+Records of the function runs are in `bench and mutants <bench_mutants.rst>`_ and
+`throughput <throughput.rst>`_.

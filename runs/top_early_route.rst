@@ -1,0 +1,57 @@
+===============
+Top early route
+===============
+
+The top was placed with the partitions as blocks (the slice abstract from its pin-placed database, the ingress
+abstract from an earlier pin placement) and globally routed with ``make -f flow/flow.mk top-early-route``, signals on
+M2 to M8 and the top grid in place, to check review finding 8: the broadcast must fit the band and the layers above
+the partitions with no overflow.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 15 30
+
+   * - Run
+     - Change
+     - Overflow
+     - Outcome
+   * - 1
+     - band 35.1 um, the flow's port buffers on every top port
+     - 152,998
+     - the port buffers filled the band
+   * - 2
+     - band 47 um, no port buffers at the top, 10 rounds of rip-up
+     - 418
+     - M2 45, M3 100, M4 70, M5 49, M6 53, M7 56, M8 45
+   * - 3
+     - run 2 with the M2 adjustment raised from 0.25 to 0.6
+     - 2,054
+     - worse, reverted
+
+Track budget at the busiest cut (x = 386.5 um, 2,448 wires) in run 2:
+
+.. code-block:: text
+
+   layer     wires   tracks   usable     used
+   M2          667     1104      828    80.6%
+   M4          681     1021      765    89.0%
+   M6          510     1041      780    65.4%
+   M8          590     2635     1976    29.9%
+   all        2448     5801     4350    56.3%
+
+Diagnosis
+=========
+
+The cut has room: 56% of the usable tracks, and M8 over the slices at 30%. The overflow of run 3 lies in the G-cell rows
+at y = 150 to 160 um, which straddle the top edge of the slices (156.3 um), and at x near the west ends of slices 1 to
+3, where the lanes turn down to the slice pins. Over the slices only M8 runs east-west, with five usable tracks in a
+G-cell row, and ten rounds of rip-up left the lanes crowded into the rows next to the pins.
+
+Open
+====
+
+The broadcast is not yet shown to fit. The next steps are more rounds of rip-up on the same placement, and, if that
+fails, a pin order on the slice's north edge that keeps each lane's bits together near the side its station lies on.
