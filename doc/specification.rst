@@ -428,6 +428,10 @@ their header macros between them, mirrored so that the pin edges face the centra
 channel, and the drain register sits at its south end above the ``out`` pins. The broadcast inputs (about 2,280 pins)
 are on the north edge on M3 and M5, and the slice routes to M6.
 
+The first synthesis gave 2,136 um² of cells, well under the estimate, so the flow sizes the slice at 111.6 x 155.3 um
+for 52% at the start, with a central channel of 42.9 um. The placed slice is at 55.2% after the scan flops, taps and
+repair buffers.
+
 At ``BANKS`` = 3 the east column holds one bank and the outline stays at 120 x 170 um. At ``BANKS`` = 5 the west
 column holds three banks (158.4 um), and the outline must grow to about 120 x 225 um, with the top growing by the same
 55 um.
@@ -453,6 +457,9 @@ Ingress
      - 9,480 / 530 = 17.9 um, rounded to about 18 um (67 rows of 0.27 um)
    * - Utilization at 530 x 18 (estimate)
      - 5,500 / 9,540 = 58%
+
+The first synthesis gave 5,066 um² of cells, and 5,934 um² with the scan flops and taps, so the flow sizes the strip
+at 530 x 21.6 um (72 rows) for 58% at the start.
 
 Each port's queue and its broadcast register sit under the port's pins, with its broadcast outputs on the south edge.
 The per-slice arbiters and credit counters are at the centre. The ingress routes to M5 so that the top can carry the
@@ -485,6 +492,10 @@ by the tracks of the broadcast and not by its cells. The top routes signals to M
      - scan ports
    * - north edge, middle
      - ``clk`` and ``rst_n``
+
+With the measured partitions the top is 540 x 226 um: the strip of 21.6 um, a band of 47 um and the slice row of
+155.3 um, with channels of 12 um. The band grew from 37 um after the first early route overflowed (see the run
+records).
 
 A station at the centre would add the 1,132 wires flowing into it to the cuts near it. Each lane's station therefore
 sits under the lane's port. The top pads the short branches of the broadcast to guarantee the minimum delay at the
@@ -765,7 +776,22 @@ is recorded here.
      - the queue entries are the capture registers, written at edge A
    * - Ingress outline
      - 530 x 20 um
-     - 530 x 18 um at 58% from the cell estimate, with the band at 37 um
+     - 530 x 21.6 um, sized from the first synthesis (5,934 um2 with the scan flops and taps) at 58%
+   * - Slice outline
+     - 120 x 170 um
+     - 111.6 x 155.3 um, sized from the first synthesis (2,136 um2 of cells and 6,576 um2 of macros) at 52%, with a
+       central channel of 42.9 um
+   * - Station band
+     - about 35 um
+     - 47 um, after the first early route of the top overflowed with a 35 um band; the top is 540 x 226 um
+   * - Same-cycle order across ports
+     - the bank-select round-robin
+     - the slice's lane pointer equals the ingress grant pointer whenever no flit lies between them (an invariant of
+       the pipeline model), so flits of several ports landing in one cycle keep the arbiter's round-robin order
+   * - Gate hold
+     - four cycles after the slice goes idle
+     - busy does not cover the cycle between the bank read and the drain register load, so the hold must be at
+       least one cycle; the pipeline model fails without it
    * - Scan chains
      - about 75
      - 78, from the flop counts of each level
@@ -780,6 +806,8 @@ is recorded here.
 What has been run
 =================
 
-Nothing in this document rests on a run yet. The areas, outlines, utilizations, track usages, flight delays and power
-figures are estimates made before the first synthesis. The latency and throughput figures follow from the pipeline by
-design and are measured by the testbench runs listed in the design review record.
+The cell counts and outlines above come from the flow's synthesis and placement of each level, recorded in the run
+records. The credit count and the same-cycle order rest on the Murphi models (``make model``), which run at two ports
+and three banks of two entries and leave out port enable, reset, scan and more than one slice. Their runs and what
+they leave out are described beside them in ``model/``. The latency and throughput figures are measured by the
+testbench runs listed in the design review record. Track usages, flight delays and power figures are still estimates.
