@@ -13,6 +13,7 @@ package xbar_model_pkg;
 
   typedef struct {
     flit_t flit;
+    int slice;
     longint accept_cycle;
   } entry_t;
 
@@ -32,7 +33,14 @@ package xbar_model_pkg;
   class xbar_model;
 
     int slice_credits;
-    entry_t expected [PORTS][SLICES][$];
+    int max_landing;
+    entry_t incoming [PORTS][$];
+    entry_t queue [PORTS][$];
+    entry_t expected [SLICES][$];
+    int credits [SLICES];
+    int grant_pointer [SLICES];
+    int lane_pointer [SLICES];
+    longint credit_due [SLICES][$];
     int unsigned accepted [PORTS];
     int unsigned delivered [SLICES];
     int flushed;
@@ -40,6 +48,7 @@ package xbar_model_pkg;
 
     function new();
       slice_credits = BANK_DEPTH + BANKS - 1;
+      max_landing = BANKS - 1;
       port_enable = 8'hFF;
       fabric_reset();
       flushed = 0;
@@ -63,37 +72,106 @@ package xbar_model_pkg;
       return {16'h5842, 8'(BANKS), 8'h01};
     endfunction
 
-    // Record a flit sampled by the port
+    // Record a flit that the port samples at the given edge
     function void accept(int port, flit_t flit, longint cycle);
       entry_t entry;
       entry.flit = flit;
+      entry.slice = slice_of(flit);
       entry.accept_cycle = cycle;
-      expected[port][slice_of(flit)].push_back(entry);
+      incoming[port].push_back(entry);
       accepted[port]++;
     endfunction
 
-    // Match a delivered flit against the heads of the port queues for its slice
+    // Step the ingress through one clk edge
+    function void clock(longint cycle);
+      int granted [$];
+      int head [PORTS];
+      int allowed;
+      int lane;
+      int last;
+
+      // Take every head request before any pop
+      for (int port = 0; port < PORTS; port++) begin
+        head[port] = queue[port].size() != 0 ? queue[port][0].slice : -1;
+      end
+
+      // Grant up to min(BANKS - 1, credits) heads per slice from its pointer
+      for (int slice = 0; slice < SLICES; slice++) begin
+        granted.delete();
+        allowed = credits[slice] < max_landing ? credits[slice] : max_landing;
+        for (int i = 0; i < PORTS && granted.size() < allowed; i++) begin
+          int port;
+          port = (grant_pointer[slice] + i) % PORTS;
+          if (head[port] == slice) begin
+            granted.push_back(port);
+          end
+        end
+        credits[slice] -= granted.size();
+        while (credit_due[slice].size() != 0 && credit_due[slice][0] <= cycle) begin
+          void'(credit_due[slice].pop_front());
+          credits[slice]++;
+        end
+        if (granted.size() == 0) begin
+          continue;
+        end
+        grant_pointer[slice] = (granted[$] + 1) % PORTS;
+
+        // Queue the flits for delivery in lane order, since a landed flit is always written at the next edge
+        for (int i = 0; i < PORTS; i++) begin
+          lane = (lane_pointer[slice] + i) % PORTS;
+          if (lane inside {granted}) begin
+            expected[slice].push_back(queue[lane].pop_front());
+            last = lane;
+          end
+        end
+        lane_pointer[slice] = (last + 1) % PORTS;
+      end
+
+      // Write the flits sampled at this edge behind the heads
+      for (int port = 0; port < PORTS; port++) begin
+        while (incoming[port].size() != 0 && incoming[port][0].accept_cycle <= cycle) begin
+          queue[port].push_back(incoming[port].pop_front());
+        end
+      end
+    endfunction
+
+    // Describe a flit for a message
+    static function string name_of(flit_t flit);
+      return $sformatf("flit %0d of port %0d", flit[31:0], flit[39:32]);
+    endfunction
+
+    // Match a delivered flit against the predicted delivery order of its slice
     function string deliver(int slice, flit_t flit, longint cycle, output longint latency);
       int hashed;
       hashed = slice_of(flit);
       latency = -1;
       delivered[slice]++;
+
+      // The slice's credit reaches the ingress counter two edges after out<s>_valid
+      credit_due[slice].push_back(cycle + 2);
       if (hashed != slice) begin
         return $sformatf("slice %0d delivered a flit that hashes to slice %0d (addr %06h)", slice, hashed,
                          flit[DATA_W +: 22]);
       end
-      for (int port = 0; port < PORTS; port++) begin
-        if (expected[port][slice].size() != 0 && expected[port][slice][0].flit == flit) begin
-          latency = cycle - expected[port][slice][0].accept_cycle;
-          void'(expected[port][slice].pop_front());
-          return "";
+      if (expected[slice].size() != 0 && expected[slice][0].flit == flit) begin
+        latency = cycle - expected[slice][0].accept_cycle;
+        void'(expected[slice].pop_front());
+        return "";
+      end
+      if (expected[slice].size() == 0) begin
+        return $sformatf("slice %0d delivered %s with no flit granted to it", slice, name_of(flit));
+      end
+      for (int i = 1; i < expected[slice].size(); i++) begin
+        if (expected[slice][i].flit == flit) begin
+          return $sformatf("slice %0d delivered %s ahead of %s, out of the round-robin order (%0d places early)",
+                           slice, name_of(flit), name_of(expected[slice][0].flit), i);
         end
       end
       for (int port = 0; port < PORTS; port++) begin
-        for (int i = 1; i < expected[port][slice].size(); i++) begin
-          if (expected[port][slice][i].flit == flit) begin
-            return $sformatf("slice %0d delivered flit %0d of port %0d ahead of %0d older ones", slice,
-                             flit[31:0], port, i);
+        foreach (queue[port][i]) begin
+          if (queue[port][i].flit == flit) begin
+            return $sformatf("slice %0d delivered %s ahead of %s, before its grant was due", slice, name_of(flit),
+                             name_of(expected[slice][0].flit));
           end
         end
       end
@@ -104,19 +182,22 @@ package xbar_model_pkg;
     function int outstanding();
       int total;
       total = 0;
-      for (int port = 0; port < PORTS; port++) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          total += expected[port][slice].size();
-        end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        total += outstanding_to(slice);
       end
       return total;
     endfunction
 
     function int outstanding_to(int slice);
       int total;
-      total = 0;
+      total = expected[slice].size();
       for (int port = 0; port < PORTS; port++) begin
-        total += expected[port][slice].size();
+        foreach (incoming[port][i]) begin
+          total += (incoming[port][i].slice == slice);
+        end
+        foreach (queue[port][i]) begin
+          total += (queue[port][i].slice == slice);
+        end
       end
       return total;
     endfunction
@@ -125,27 +206,33 @@ package xbar_model_pkg;
       longint oldest;
       oldest = -1;
       for (int port = 0; port < PORTS; port++) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          if (expected[port][slice].size() != 0) begin
-            if (oldest < 0 || expected[port][slice][0].accept_cycle < oldest) begin
-              oldest = expected[port][slice][0].accept_cycle;
-            end
-          end
+        if (queue[port].size() != 0 && (oldest < 0 || queue[port][0].accept_cycle < oldest)) begin
+          oldest = queue[port][0].accept_cycle;
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (expected[slice].size() != 0 && (oldest < 0 || expected[slice][0].accept_cycle < oldest)) begin
+          oldest = expected[slice][0].accept_cycle;
         end
       end
       return oldest;
     endfunction
 
-    // Drop everything in flight and clear the counters
+    // Drop everything in flight, clear the counters and restart both pointers of every slice at 0
     function void fabric_reset();
       for (int port = 0; port < PORTS; port++) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          flushed += expected[port][slice].size();
-          expected[port][slice].delete();
-        end
+        flushed += incoming[port].size() + queue[port].size();
+        incoming[port].delete();
+        queue[port].delete();
         accepted[port] = 0;
       end
       for (int slice = 0; slice < SLICES; slice++) begin
+        flushed += expected[slice].size();
+        expected[slice].delete();
+        credit_due[slice].delete();
+        credits[slice] = slice_credits;
+        grant_pointer[slice] = 0;
+        lane_pointer[slice] = 0;
         delivered[slice] = 0;
       end
     endfunction

@@ -67,3 +67,12 @@ name = ["in*", "bcast_*", "slice_credit*", "port_enable*", "settings_valid", "rs
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The bench builds the whole top, so the slices' SRAM models are needed here too
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]

@@ -34,13 +34,18 @@ module xbar_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.909;
     end
-    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
-    clk_low_ns = period_ns - clk_high_ns;
+    set_clk_period(period_ns);
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
     end
   end
+
+  // Change the clk period from the next rising edge
+  function automatic void set_clk_period(real ns);
+    clk_high_ns = $floor(ns * 500.0) / 1000.0;
+    clk_low_ns = ns - clk_high_ns;
+  endfunction
 
   // Start pclk at an odd offset so that its edges drift across clk
   initial begin
@@ -170,6 +175,7 @@ module xbar_tb;
   int l2_reset_delay [SLICES];
   bit l2_initial_done [SLICES];
   int l2_initial_extra = 0;
+  int l2_initial_count = L2_CREDITS;
   int l2_held [SLICES];
   longint l2_due [SLICES][$];
   int l2_owed [SLICES];
@@ -326,7 +332,7 @@ module xbar_tb;
       // Return the initial credits from edge 8 after the rise, moved by the extra delay
       if (!l2_reset[s] && !l2_initial_done[s] && since >= FIRST_CREDIT_EDGE - 1 + l2_initial_extra) begin
         l2_initial_done[s] = 1'b1;
-        l2_owed[s] += L2_CREDITS;
+        l2_owed[s] += l2_initial_count;
       end
     end
   endfunction
@@ -502,6 +508,9 @@ module xbar_tb;
 
   always @(negedge clk) begin
     track_reset();
+    if (fabric_up) begin
+      model.clock(cycle);
+    end
     for (int s = 0; s < SLICES; s++) begin
       serve_l2(s);
     end
@@ -629,6 +638,29 @@ module xbar_tb;
     end
   endtask
 
+  // Read every counter so that no two reads in a row expect the same value
+  task automatic read_counters_apart();
+    int left [$];
+    int previous;
+    int pick;
+    for (int i = 0; i < PORTS + SLICES; i++) begin
+      left.push_back(i);
+    end
+    previous = -1;
+    while (left.size() != 0) begin
+      pick = 0;
+      foreach (left[i]) begin
+        if (previous < 0 || model.counter(left[i]) != model.counter(previous)) begin
+          pick = i;
+          break;
+        end
+      end
+      previous = left[pick];
+      left.delete(pick);
+      apb_read(previous < PORTS ? ADDR_ACCEPTED + 12'(4 * previous) : ADDR_DELIVERED + 12'(4 * (previous - PORTS)));
+    end
+  endtask
+
   // Enable ports before the write and forbid credits on disabled ones once the fabric holds the mask
   task automatic set_port_enable(logic [7:0] mask);
     for (int p = 0; p < PORTS; p++) begin
@@ -746,14 +778,14 @@ module xbar_tb;
   endtask
 
   // Check the L2 and ingress credit counts by filling each slice with its L2 credits withheld
-  task automatic check_link_credits(string what);
+  task automatic check_link_credits(string what, int only_port = -1);
     longint received_before;
     longint sent_before [PORTS];
     longint credits_before [PORTS];
     longint queued;
     logic [PORTS-1:0] senders;
     for (int p = 0; p < PORTS; p++) begin
-      senders[p] = !credit_forbidden[p];
+      senders[p] = only_port < 0 ? !credit_forbidden[p] : (p == only_port);
     end
     for (int s = 0; s < SLICES; s++) begin
       received_before = l2_received[s];
@@ -1009,6 +1041,11 @@ module xbar_tb;
       wait_drained(1000, "stream");
       cycles(10);
     end
+
+    // Fill every slice from one port, one landing per cycle, so that bank select alone spreads the entries
+    for (int i = 0; i < 4; i++) begin
+      check_link_credits($sformatf("port %0d alone", pairs[i][0]), pairs[i][0]);
+    end
     finish_run();
   endtask
 
@@ -1016,6 +1053,39 @@ module xbar_tb;
   task automatic test_l2_credits();
     longint received_before [SLICES];
     int delays [11] = '{0, 1, 2, 3, 5, 8, 13, 20, 30, 40, 50};
+    int port;
+    longint sent_before [SLICES];
+    longint credits_before [SLICES];
+
+    // Fill each slice from one port while its L2 has returned only two of its initial credits, so that
+    // nearly every entry lands alone after a fresh reset
+    l2_initial_count = 2;
+    start_up();
+    l2_initial_count = L2_CREDITS;
+    set_l2_delay(1, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      port = 2 * s + 1;
+      l2_withhold[s] = 1'b1;
+      sent_before[s] = sent_total[port];
+      credits_before[s] = credits_total[port];
+      for (int i = 0; i < 2 + model.slice_credits + 1; i++) begin
+        cluster_pending[port].push_back(make_flit(port, s));
+      end
+    end
+    wait_pending_sent(600, "fill after reset");
+    cycles(40);
+    for (int s = 0; s < SLICES; s++) begin
+      port = 2 * s + 1;
+      if (l2_received[s] != 2) fail($sformatf("slice %0d sent %0d flits on 2 L2 credits", s, l2_received[s]));
+      if ((sent_total[port] - sent_before[s]) - (credits_total[port] - credits_before[s]) != 1) begin
+        fail($sformatf("slice %0d took %0d flits from port %0d, expected %0d", s,
+                       sent_total[port] - sent_before[s] - 1, port, 2 + model.slice_credits));
+      end
+      l2_withhold[s] = 1'b0;
+      l2_owed[s] += L2_CREDITS - 2;
+    end
+    wait_drained(1000, "fill after reset");
+    note("every slice filled from one port on two L2 credits, the rest returned late");
 
     // Send at once after reset while the L2 holds its credits back for 100 cycles
     for (int p = 0; p < PORTS; p++) begin
@@ -1069,7 +1139,9 @@ module xbar_tb;
   // Register access, counters and port enable
   task automatic test_apb();
     logic [31:0] rdata;
-    logic [11:0] unmapped [8] = '{12'h00C, 12'h010, 12'h0FC, 12'h0F8, 12'h130, 12'h1FC, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [26] = '{12'h00C, 12'h010, 12'h0FC, 12'h0F8, 12'h130, 12'h134, 12'h13C, 12'h140, 12'h1FC,
+                                   12'h500, 12'h800, 12'hFFC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h101,
+                                   12'h102, 12'h107, 12'h11F, 12'h121, 12'h12E, 12'h133, 12'h903, 12'hFFF};
     logic [PORTS-1:0] others;
     start_up();
     set_l2_delay(1, 1);
@@ -1128,6 +1200,20 @@ module xbar_tb;
     wait_drained(1000, "counters");
     read_counters();
     note("counters match under traffic and when quiet");
+
+    // Slow clk to its 10 ns shift period, so that a snapshot takes longer than a pclk cycle to cross
+    set_clk_period(10.0);
+    cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i <= p; i++) begin
+        cluster_pending[p].push_back(make_flit(p, (p + i) % SLICES));
+      end
+    end
+    wait_drained(1000, "counters at a slow clk");
+    read_counters_apart();
+    set_clk_period(period_ns);
+    cycles(2);
+    note("counters read exactly with clk slower than pclk");
 
     // Disable port 3 while it holds two credits and two flits wait in its queue
     others = 8'hF7;
@@ -1356,6 +1442,7 @@ module xbar_tb;
 
   // Idle stretch with clocks running
   task automatic test_idle();
+    int waited;
     start_up();
     set_l2_delay(1, 1);
     for (int p = 0; p < PORTS; p++) begin
@@ -1372,6 +1459,30 @@ module xbar_tb;
     end
     wait_drained(300, "after idle");
     note("idle stretch done, fabric wakes for new flits");
+
+    // Hold flits for sleeping slices behind a head that waits for a full slice, on every port, queue entry
+    // and slice
+    for (int blocked = 0; blocked < SLICES; blocked++) begin
+      fill_slice(blocked, '1, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int round = 0; round < CLUSTER_CREDITS; round++) begin
+          cluster_pending[p].push_back(make_flit(p, blocked));
+          cluster_pending[p].push_back(make_flit(p, (blocked + 1 + round % 3) % SLICES));
+          cluster_pending[p].push_back(make_flit(p, (blocked + 1 + (round + 1) % 3) % SLICES));
+          cycles(20);
+          l2_release[blocked] = 1;
+          waited = 0;
+          while (cluster_pending[p].size() != 0 || model.outstanding() != model.outstanding_to(blocked)) begin
+            cycles(1);
+            waited++;
+            if (waited > 100) fail($sformatf("flits behind a blocked head on port %0d not delivered", p));
+          end
+        end
+      end
+      l2_withhold[blocked] = 1'b0;
+      wait_drained(1000, "behind a blocked head");
+    end
+    note("sleeping slices woke for flits held behind a blocked head");
     finish_run();
   endtask
 
