@@ -87,14 +87,16 @@ named in the last column are testbench runs unless stated otherwise.
      - One station stage per lane, placed in the band under the lane's port, so that about 2,300 wires cross each
        cut. M8 over the slice row carries few supply straps, and the specification gives a track budget per layer.
      - The first top global route with the partition abstracts and the top grid, with no overflow and the usage per
-       layer at the busiest cut reported.
+       layer at the busiest cut reported. Still open: the second early route left 418 overflows at the slice pins,
+       with 56% of the tracks used at the busiest cut.
    * - 9
      - With the write multiplexers beside the banks, the 53.5 um central channel of the slice must carry 2,272
        landing bits past the upper macros and 566 read bits, 146% of its 1,950 usable tracks on M3 and M5.
      - serious
      - The four write multiplexers sit in the north band beside the landing registers. Only the lower banks' write
        words and the read data run down the channel, about 1,164 wires.
-     - The global route of the placed slice, with a congestion report for M3 and M5 in the channel.
+     - The global route of the placed slice, with a congestion report for M3 and M5 in the channel: no overflow, 67%
+       of M3 and 63% of M5 at the channel mouth.
    * - 10
      - At ``BANKS`` = 5 the banks hold 320 entries and take four flits a cycle, but the order queue had 256 places and
        three push ports. A column of three data and three header macros leaves an 11.6 um band in a 170 um slice.
@@ -120,7 +122,8 @@ named in the last column are testbench runs unless stated otherwise.
      - A clock-latency contract at the ports. The external clock is balanced to the insertion delay of the block, the
        budgets count from the mean clock arrival at the port registers, and every SDC states its delays with
        ``at_mean_arrival``.
-     - The port-budget checks of the sign-off run at each level. Flat timing in the next step.
+     - The port-budget checks of the sign-off run at each level (the early runs pass them at every level). Flat timing
+       in the next step.
    * - 13
      - Least-full bank select with the read bank excluded does not bound the difference in occupancy between banks,
        which the plan wanted R derived from. Credits above 67 per slice cannot be shown to keep a landed flit away from
@@ -128,5 +131,6 @@ named in the last column are testbench runs unless stated otherwise.
      - serious
      - ``SLICE_CREDITS`` = ``BANK_DEPTH + BANKS - 1`` (67), for a reserve of ``(BANKS - 1) * (BANK_DEPTH - 1)``
        (189). The order queue holds 67 entries with ``BANKS - 1`` push ports.
-     - The pipeline model, which must prove the reserve. RTL assertions that bank select never meets a full bank and
+     - The pipeline model, which passes at its size with the reserve and finds a bank overflow at two credits more.
+       RTL assertions that bank select never meets a full bank and
        that the order queue does not overflow. hotspot and stream, and workload for the throughput with 67 credits.

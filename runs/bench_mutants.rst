@@ -1,0 +1,67 @@
+==================
+Bench and mutants
+==================
+
+The testbench's twelve runs were taken through ``signoff run --only lock,design,bench,mutants`` at every level. The
+partitions are tested where they stand, in the top's bench.
+
+First draw
+==========
+
+All twelve runs passed on the RTL, and the top's mutants check failed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 75 s
+   FAIL  mutants      1 of 2 items passed, 487 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The survivors showed what the bench did not check: the round-robin order of the arbiters and of the lanes landing in
+one slice in one cycle, counter values read while the snapshot crossed slowly, and an unaligned address in the counter
+window.
+
+Fix
+===
+
+The reference model now steps the ingress arbiters every edge and predicts the exact delivery order of every slice,
+with the lane order of the interface document, so each delivered flit must be the next one predicted. The ``apb`` run
+reads every counter exactly with the fabric clock slowed to its shift period and probes unaligned and unmapped
+addresses in every window. The ``idle``, ``stream`` and ``l2_credits`` runs gained phases for flits waiting behind a
+full slice and for fills on few L2 credits. The arbiter and lane pointers are taken to start at port 0 and lane 0
+after reset.
+
+Result
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - All modules
+     - Control logic
+     - Verdict
+   * - ``xbar_top``
+     - 26 of 30
+     - 19 of 20
+     - pass
+   * - ``xbar_ingress``
+     - 29 of 30
+     - 17 of 20
+     - pass
+   * - ``xbar_slice``
+     - 25 of 30
+     - 15 of 20
+     - fail, listed in ``signoff/pending``
+
+The twelve runs take 3.0 s of simulation together, and the top's coverage is 100% of 476 lines and 136 branches.
+
+Survivors that no run can show
+==============================
+
+Most of the survivors left only open a clock gate more often or longer: the slice's hold counter, the reset term of
+its root gate enable, the drain's term of ``busy`` (the gate closes one cycle early, when nothing on that clock loads
+without its own enable), the broadcast station's lane enable and the ingress's lane gate enables. One, a bit of the
+slice's lane pointer that every update sets, changes no state at all. Three in the slice's bank select change which
+bank takes an entry. None of these reaches a pin while a slice holds at most 67 entries and a bank 64, and the five
+of the slice's draw keep it one short of the 26 needed.
