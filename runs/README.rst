@@ -28,6 +28,15 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 0
      - -
      - 2,663
+   * - ``xbar_slice``
+     - `slice placement`_ 2
+     - placement
+     - +1.09
+     - 0
+     - 2 endpoints
+     - -
+     - -
+     - 2,661
    * - ``xbar_ingress``
      - `ingress placement`_ 1
      - placement, repaired
@@ -37,6 +46,15 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - -
      - about 6,500
+   * - ``xbar_ingress``
+     - `ingress placement`_ 2
+     - placement, repaired
+     - -39.6
+     - -324
+     - 0 endpoints
+     - -
+     - -
+     - 6,494
    * - ``xbar_top``
      - `top early route`_ 1
      - global route

@@ -1,6 +1,6 @@
-=================
-Slice placement 1
-=================
+===============
+Slice placement
+===============
 
 The slice was taken from the RTL through synthesis, floorplan, placement and global route with
 ``make -f flow/flow.mk slice-place`` and ``slice-grt``, on four threads. The clock tree step ran without its
@@ -66,3 +66,20 @@ ps of insertion delay and 163 ps of skew against the 295 ps partition budget, wi
 gate's enable and -119 ps at the SRAM write, and hold misses of -119 ps at the landing inputs. The partition budgets
 of the specification were put into the constraints after this run (a minimum of 70 ps on the broadcast inputs among
 them), so the next run starts from synthesis.
+
+Run 2
+=====
+
+The slice was rebuilt from synthesis with the budgets of the specification in its constraints: the broadcast inputs
+at 300 ps with a 70 ps minimum, the drain outputs at 375 ps, the credit output at 150 ps, and the scan ports at 43% of
+the period in every mode (``make -f flow/flow.mk slice-clean-synth slice-place``).
+
+.. code-block:: text
+
+   detailed place report_worst_slack
+   worst slack max 1.09
+   hold violation count 2
+   PASS utilization                        55.1%                      target 52% to 58.0%
+
+Setup now meets at SS after placement. The two hold endpoints are with ideal clocks and are left to the repair after
+the clock tree.

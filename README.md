@@ -20,13 +20,13 @@ not done yet.
 | Throughput, uniform load | at least 3.95 flits a cycle | 3.97 on the bench's default seed; mean 3.945 over ten seeds (a miss, see Open) | `signoff --only bench`, [throughput](runs/throughput.rst) |
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
-| Placed setup at SS, slice | WNS no worse than -45 ps | -0.77 ps | [slice placement](runs/slice_placement.rst) |
-| Placed setup at SS, ingress | WNS no worse than -45 ps | -27.7 ps | [ingress placement](runs/ingress_placement.rst) |
+| Placed setup at SS, slice | WNS no worse than -45 ps | +1.09 ps worst slack | [slice placement](runs/slice_placement.rst), run 2 |
+| Placed setup at SS, ingress | WNS no worse than -45 ps | -39.6 ps | [ingress placement](runs/ingress_placement.rst), run 2 |
 | Placed setup at SS, top own logic | WNS no worse than -45 ps | +142 ps, partitions as black boxes | [top early route](runs/top_early_route.rst) |
 | Broadcast fits the top | no global-route overflow | 418 overflows (a miss) | [top early route](runs/top_early_route.rst) |
 | Scan chains | at most 400 flops | slice 314, ingress 355, top 343 | placement reports |
 | Plain channels | at most 12 um | 11.99 um between slices | top floorplan |
-| Utilization at the start | slice 52%, ingress 58% | slice 55.2%, ingress 63.3% after placement | `make slice-check` |
+| Utilization at the start | slice 52%, ingress 58% | slice 55.1%, ingress 63.3% after placement | `make slice-check`, `make ingress-check` |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | flow settings; no own script yet |
 | Setup at SS and hold at SS and FF after routing, 5% OCV | no negative slack | not run | |
 | Skew and insertion delay | 100 ps, 595 ps | not run (a trial slice tree gave 496 to 659 ps) | |
