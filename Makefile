@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci ci-function ci-flow ci-early ci-check model signoff
