@@ -25,10 +25,11 @@ not done yet.
 | Placed setup at SS, top own logic | WNS no worse than -45 ps | +142 ps, partitions as black boxes | [top early route](runs/top_early_route.rst) |
 | Broadcast fits the top | no global-route overflow | 418 overflows (a miss) | [top early route](runs/top_early_route.rst) |
 | Scan chains | at most 400 flops | slice 314, ingress 355, top 343 | placement reports |
-| Plain channels | at most 12 um | 11.99 um between slices | top floorplan |
+| Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | slice 55.1%, ingress 63.3% after placement | `make slice-check`, `make ingress-check` |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | flow settings; no own script yet |
+| SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | Setup at SS and hold at SS and FF after routing, 5% OCV | no negative slack | not run | |
+| No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Skew and insertion delay | 100 ps, 595 ps | not run (a trial slice tree gave 496 to 659 ps) | |
 | Idle power | at most 15% of full load | not run | |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
