@@ -176,15 +176,12 @@ done
 
 # Hold the longest chain to the limit
 limit=400
-if [ $longest -le $limit ]; then
-  echo "scan_flush: longest chain $longest flops, limit $limit, PASS"
-else
-  echo "scan_flush: longest chain $longest flops, limit $limit, FAIL"
-  failed=$((failed + 1))
-fi
+verdict=PASS
+[ $longest -le $limit ] || verdict=FAIL
+echo "scan_flush: longest chain $longest flops, limit $limit, $verdict"
 
 elapsed=$((SECONDS - start))
-if [ $failed -gt 0 ]; then
-  fail "$design, $failed checks failed, ${elapsed} s"
+if [ $failed -gt 0 ] || [ $verdict = FAIL ]; then
+  fail "$design, $failed of $chains chains failed, longest $longest of $limit, ${elapsed} s"
 fi
 echo "scan_flush: PASS $design, $chains chains, $total flops, ${elapsed} s"

@@ -24,7 +24,7 @@ not done yet.
 | Placed setup at SS, ingress | WNS no worse than -45 ps | -39.6 ps | [ingress placement](runs/ingress_placement.rst), run 2 |
 | Placed setup at SS, top own logic | WNS no worse than -45 ps | +142 ps, partitions as black boxes | [top early route](runs/top_early_route.rst) |
 | Broadcast fits the top | no global-route overflow | 418 overflows (a miss) | [top early route](runs/top_early_route.rst) |
-| Scan chains | at most 400 flops | slice 314, ingress 355, top 343 | placement reports |
+| Scan chains | at most 400 flops | slice 314, ingress 355 (every chain flushed), top 343 (not flushed) | `make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | slice 55.1%, ingress 63.3% after placement | `make slice-check`, `make ingress-check` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
