@@ -27,7 +27,7 @@ ci-function:
 	$(SIGNOFF) signoff/xbar_ingress.toml --only lock,design,bench,mutants --out build/signoff/ci_ingress_function
 
 # Place the slice, and synthesize the other levels for their early checks
-ci-flow: slice-place ingress-synth top-synth
+ci-flow: slice-place ingress-netlist top-netlist
 
 # Hold each level's constraints and taps to its limits
 ci-early: ci-flow

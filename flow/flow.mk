@@ -20,10 +20,14 @@ $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(2)/base
 $(1)_RUN = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(NUM_CORES) \
   DONT_USE_CELLS="$$(DONT_USE_CELLS)"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-check
+.PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-check
 
 $(1)-synth:
 	$$($(1)_RUN) synth
+
+# Write the synthesized netlist alone, which needs no views of the blocks inside
+$(1)-netlist:
+	$$($(1)_RUN) $$($(1)_RESULTS)/1_2_yosys.v
 
 $(1)-floorplan:
 	$$($(1)_RUN) floorplan
