@@ -134,9 +134,11 @@ control from the chip.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below into ``build/handoff/``. The SDC files are the committed constraints of the
-project, copied unchanged. Until the top signs off, the views come from the best routed database, and the project's
-README says so.
+The views below are the hand-off set of the block. They will be built by a ``make handoff`` target into
+``build/handoff/`` once the levels are routed, which they are not yet, so the target does not exist in this state. The
+SDC files will be the committed constraints of the project, copied unchanged (``constraints/xbar_slice.sdc`` serves
+both slice modes through ``SIGNOFF_MODE``). Until the top signs off, the views will come from the best routed database,
+and the project's README will say so.
 
 .. list-table::
    :header-rows: 1
