@@ -394,7 +394,8 @@ Where requests meet
    * - More ports than can be granted want one slice in one cycle
      - The slice's arbiter grants up to ``min(BANKS - 1, credits)`` of them, round-robin from its pointer, which moves
        to one past the last port granted. The others keep their head flit and wait. The ports granted in one cycle
-       land together, and the row above sets their order.
+       land together, and the row above sets their order. After a fabric reset every arbiter pointer and every lane
+       pointer start at port 0, and the two pointers of a slice stay equal whenever no flit lies between them.
    * - A drain read and a write on one bank in one cycle
      - Never happens, because bank select excludes the bank being read.
    * - An L2 credit returned in the cycle in which one is spent
