@@ -31,6 +31,11 @@ Runs
      - 2,054
      - worse, reverted
 
+.. image:: img/xbar_top_congestion.png
+
+The congestion map of run 2 (``early_congestion_die.png`` of the run): the band is the darkest, with the worst
+spots at the top edges of the slices.
+
 Track budget at the busiest cut (x = 386.5 um, 2,448 wires) in run 2:
 
 .. code-block:: text
