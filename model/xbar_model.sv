@@ -40,6 +40,7 @@ package xbar_model_pkg;
     int credits [SLICES];
     int grant_pointer [SLICES];
     int lane_pointer [SLICES];
+    int full_grants [SLICES];
     longint credit_due [SLICES][$];
     int unsigned accepted [PORTS];
     int unsigned delivered [SLICES];
@@ -115,6 +116,7 @@ package xbar_model_pkg;
           continue;
         end
         grant_pointer[slice] = (granted[$] + 1) % PORTS;
+        full_grants[slice] += (granted.size() == max_landing);
 
         // Queue the flits for delivery in lane order, since a landed flit is always written at the next edge
         for (int i = 0; i < PORTS; i++) begin
@@ -233,6 +235,7 @@ package xbar_model_pkg;
         credits[slice] = slice_credits;
         grant_pointer[slice] = 0;
         lane_pointer[slice] = 0;
+        full_grants[slice] = 0;
         delivered[slice] = 0;
       end
     endfunction

@@ -1008,7 +1008,102 @@ module xbar_tb;
       wait_drained(3000, $sformatf("hotspot slice %0d", hot));
       cycles(20);
     end
+
+    // Spend every credit of each slice in bursts that land beside reads
+    for (int s = 0; s < SLICES; s++) begin
+      spend_slice_credits(s, 24);
+    end
     finish_run();
+  endtask
+
+  // Feed one slice from every port while its L2 returns one credit per cycle, so that each read takes the head
+  // bank out of bank select while a burst of BANKS - 1 fills the others. Once the ingress has spent all its
+  // credits, return BANKS - 1 of them and land a last burst with the L2 stopped.
+  task automatic spend_slice_credits(int s, int reads);
+    longint received_before;
+    int bursts_before;
+    int total;
+    int port;
+    int waiting;
+
+    // Let the L2 take and hold its eight flits
+    l2_withhold[s] = 1'b1;
+    received_before = l2_received[s];
+    for (int i = 0; i < L2_CREDITS; i++) begin
+      cluster_pending[i % PORTS].push_back(make_flit(i % PORTS, s));
+    end
+    wait_pending_sent(100, $sformatf("L2 fill of slice %0d", s));
+    cycles(30);
+    if (l2_received[s] - received_before != L2_CREDITS) begin
+      fail($sformatf("slice %0d sent %0d flits on %0d L2 credits", s, l2_received[s] - received_before, L2_CREDITS));
+    end
+
+    // Stream from every port and release one L2 credit per cycle
+    received_before = l2_received[s];
+    bursts_before = model.full_grants[s];
+    total = model.slice_credits + reads;
+    for (int i = 0; i < total; i++) begin
+      cluster_pending[i % PORTS].push_back(make_flit(i % PORTS, s));
+    end
+    cycles(4);
+    l2_release[s] = reads;
+    wait_pending_sent(300, $sformatf("credit bursts into slice %0d", s));
+    cycles(30);
+    if (l2_received[s] - received_before != reads) begin
+      fail($sformatf("slice %0d sent %0d flits on %0d returned L2 credits", s, l2_received[s] - received_before,
+                     reads));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (cluster_credits[p] != CLUSTER_CREDITS) begin
+        fail($sformatf("slice %0d left cluster %0d with %0d credits after %0d flits on %0d credits", s, p,
+                       cluster_credits[p], total, model.slice_credits + reads));
+      end
+    end
+    if (model.credits[s] != 0 || model.outstanding_to(s) != model.slice_credits) begin
+      fail($sformatf("slice %0d stream left %0d ingress credits and %0d flits in the model", s, model.credits[s],
+                     model.outstanding_to(s)));
+    end
+    if (2 * model.max_landing * (model.full_grants[s] - bursts_before) < total) begin
+      fail($sformatf("slice %0d took only %0d full bursts of %0d flits", s, model.full_grants[s] - bursts_before,
+                     total));
+    end
+    note($sformatf("slice %0d took %0d flits in %0d bursts of %0d beside %0d reads, all %0d credits spent", s, total,
+                   model.full_grants[s] - bursts_before, model.max_landing, reads, model.slice_credits));
+
+    // Free one burst of credits, then stop the L2
+    received_before = l2_received[s];
+    l2_release[s] = model.max_landing;
+    cycles(20);
+    if (l2_received[s] - received_before != model.max_landing || l2_sent[s] != l2_received[s]) begin
+      fail($sformatf("slice %0d sent %0d flits on %0d L2 credits and holds %0d more", s,
+                     l2_received[s] - received_before, model.max_landing, l2_sent[s] - l2_received[s]));
+    end
+
+    // Offer one flit more than the burst, which must wait
+    bursts_before = model.full_grants[s];
+    for (int i = 0; i <= model.max_landing; i++) begin
+      port = (s + 2 * i) % PORTS;
+      cluster_pending[port].push_back(make_flit(port, s));
+    end
+    cycles(20);
+    waiting = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      waiting += CLUSTER_CREDITS - cluster_credits[p];
+    end
+    if (waiting != 1 || model.full_grants[s] - bursts_before != 1) begin
+      fail($sformatf("last burst into slice %0d left %0d flits waiting after %0d full grants", s, waiting,
+                     model.full_grants[s] - bursts_before));
+    end
+    if (l2_received[s] != received_before + model.max_landing) begin
+      fail($sformatf("slice %0d sent a flit with the L2 stopped", s));
+    end
+
+    // Resume the L2 and drain in the predicted order
+    l2_withhold[s] = 1'b0;
+    wait_drained(1000, $sformatf("slice %0d after its last burst", s));
+    note($sformatf("slice %0d held %0d flits after a last burst with the L2 stopped, all delivered in order", s,
+                   model.slice_credits));
+    cycles(20);
   endtask
 
   function automatic int cluster_pending_total();
