@@ -790,8 +790,9 @@ is recorded here.
        the pipeline model), so flits of several ports landing in one cycle keep the arbiter's round-robin order
    * - Gate hold
      - four cycles after the slice goes idle
-     - busy does not cover the cycle between the bank read and the drain register load, so the hold must be at
-       least one cycle; the pipeline model fails without it
+     - the pipeline model, whose busy leaves out the cycle between the bank read and the drain register load, fails
+       without the hold. The RTL's busy includes the drain load, so there the four cycles of hold save no flit and
+       only keep the tree running through short gaps
    * - Scan chains
      - about 75
      - 78, from the flop counts of each level
