@@ -199,6 +199,55 @@ foreach inst $macros {
 }
 judge "macros not facing the channel" "$turned of [llength $macros]" 0 [expr {$turned == 0}]
 
+# Check each macro lies inside the core, on the placement grid and clear of the others
+set core [$block getCoreArea]
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set reason ""
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    set reason "is not placed"
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set reason "lies outside the core"
+  } elseif {[$box xMin] % [[ord::get_db_tech] getManufacturingGrid] != 0 || [$box yMin] % [[ord::get_db_tech] getManufacturingGrid] != 0} {
+    set reason "is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst || $reason ne ""} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      set reason "overlaps [$other getName]"
+    }
+  }
+  if {$reason ne ""} {
+    incr illegal
+    puts "     [$inst getName] $reason"
+  }
+}
+judge "illegal macros" "$illegal of [llength $macros]" 0 [expr {$illegal == 0}]
+
+# Check every supply pin of every instance is on a supply net
+set loose 0
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      incr loose
+      if {$loose <= 5} {
+        puts "     [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+      }
+    }
+  }
+}
+judge "unconnected supply pins" "$loose of $supply_pins" 0 [expr {$supply_pins > 0 && $loose == 0}]
+
 # Measure the keep-out between macros and cells
 set nearest 1e9
 foreach macro $macros {

@@ -44,6 +44,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_ingress/pins.tcl
 export PLACE_DENSITY = 0.72
 

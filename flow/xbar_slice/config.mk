@@ -47,6 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_slice/pins.tcl
 export IO_PLACER_V = M3 M5
 export IO_PLACER_H = M4

@@ -57,6 +57,7 @@ export PDN_TCL = $(FLOW_DIR)/xbar_top/pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_top/pins.tcl
 export PLACE_DENSITY = 0.40
 # The ports that meet a partition pin connect straight to it, and the partition buffers its own ports
