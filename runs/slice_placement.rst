@@ -83,3 +83,23 @@ the period in every mode (``make -f flow/flow.mk slice-clean-synth slice-place``
 
 Setup now meets at SS after placement. The two hold endpoints are with ideal clocks and are left to the repair after
 the clock tree.
+
+Run 3
+=====
+
+The floorplan check gained two items, illegal macros and supply pins off a supply net. On the database of run 2 the
+second failed:
+
+.. code-block:: text
+
+   FAIL unconnected supply pins            9310 of 37638              target 0
+
+The buffers and resized cells that placement adds are not on the supply nets until ``global_connect`` runs again, so a
+``POST_DETAIL_PLACE_TCL`` hook now runs it at every level. Detailed placement was rerun from the same global placement:
+
+.. code-block:: text
+
+   PASS illegal macros                     0 of 8                     target 0
+   PASS unconnected supply pins            0 of 37638                 target 0
+   16 passed, 0 failed
+   worst slack max 1.09
