@@ -66,6 +66,11 @@ global route with the partitions as blocks. `make model` runs the Murphi models 
 
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
-- The top's early global route still overflows at the slice pins (418).
-- No clock tree, routing or whole sign-off run has been done; the hand-off views are not built yet.
-- Pending sign-off items are listed in `signoff/pending`.
+  The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
+- The top's early global route still overflows at the slice pin rows (418 in run 2); a rerun with 40 rounds of rip-up
+  was stopped unfinished at the end of the session, so the broadcast is not yet shown to fit.
+- The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only change clock-gate
+  enables or which bank takes an entry ([bench and mutants](runs/bench_mutants.rst)). It stands in `signoff/pending`.
+- No clock tree has been closed, and no level has been routed; there are no GDS, partition timing views per corner,
+  flat timing, rebudget, IR-drop or power figures, and no hand-off views yet.
+- The top's own scan chains are stitched at placement but not flushed by `scan_flush`.
