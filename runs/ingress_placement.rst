@@ -59,3 +59,16 @@ Open
 
 About 16% of the grouped flops land outside their port's region, because the regions act only as guides to the
 placer, and the placer pulls port 7's input logic toward the centre.
+
+Run 3
+=====
+
+Detailed placement and the repair were rerun with the ``global_connect`` hook after detailed placement. The figures
+are those of run 2 (WNS -39.59 ps, TNS -324.26 ps, no hold violation), and the floorplan check now passes with every
+supply pin connected:
+
+.. code-block:: text
+
+   PASS utilization                        63.3%                      target 58% to 64.0%
+   PASS unconnected supply pins            0 of 76464                 target 0
+   15 passed, 0 failed
