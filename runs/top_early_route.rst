@@ -37,7 +37,7 @@ The congestion map of run 2 (``early_congestion_die.png`` of the run): the band 
 spots at the top edges of the slices.
 
 A fourth run took the placement of run 2 with 40 rounds of rip-up (EARLY_ITERATIONS=40), since the cut had room
-and the overflow was local. Each round took about 3.7 minutes, and the run was stopped after 22 rounds without a
+and the overflow was local. Each round took about 3.7 minutes, and the run was stopped during its 22nd round without a
 final report, so it decided nothing.
 
 Track budget at the busiest cut (x = 386.5 um, 2,448 wires) in run 2:
