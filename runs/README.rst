@@ -82,6 +82,15 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 2,054
      - -
      - -
+   * - ``xbar_top``
+     - `top early route`_ 4
+     - stopped in global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
