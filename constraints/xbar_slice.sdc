@@ -44,7 +44,10 @@ if {$mode eq "flow"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the driver out of the partition's timing views, since write_timing_model adds it to every arc
+if {![info exists ::env(VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at this block's registers

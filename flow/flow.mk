@@ -20,7 +20,7 @@ $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(2)/base
 $(1)_RUN = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(NUM_CORES) \
   DONT_USE_CELLS="$$(DONT_USE_CELLS)"
 
-.PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-check
+.PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-views $(1)-check
 
 $(1)-synth:
 	$$($(1)_RUN) synth
@@ -51,6 +51,17 @@ $(1)-final:
 $(1)-abstract: $(1)-place
 	$$($(1)_RUN) ABSTRACT_SOURCE=3_place do-generate_abstract
 	cp $$($(1)_RESULTS)/$(2).lef $$($(1)_WORK)/$(2).lef
+
+# Write the routed partition's abstract and one timing view per corner, each in a session of its own
+$(1)-views:
+	mkdir -p $$($(1)_WORK)/views
+	for corner in slow fast; do \
+	  libs="$$$$($$($(1)_RUN) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	    VIEW_SDC_FILE=$$(shell sed -n 's/^export FLOW_SDC_FILE = //p;s/^export SDC_FILE = //p' $$($(1)_CONFIG) | head -1 | sed 's|$$$$(PROJECT_ROOT)|$(PROJECT_ROOT)|') \
+	    VIEW_NAME=$(2) VIEW_LIB=$$($(1)_WORK)/views/$(2)_$$$$corner.lib VIEW_LEF=$$($(1)_WORK)/views/$(2).lef \
+	    $$(OPENROAD) $(PROJECT_ROOT)/flow/common/write_views.tcl || exit 1; \
+	done
 
 # Hold the placed design to the floorplan and scan targets
 $(1)-check:
@@ -104,8 +115,8 @@ top-place-repair:
 	$(top_RUN) place_repair_timing
 
 # Write the ingress abstract and timing views from the repaired placement, for the top
-.PHONY: ingress-views
-ingress-views: ingress-place-repair
+.PHONY: ingress-place-views
+ingress-place-views: ingress-place-repair
 	$(ingress_RUN) ABSTRACT_SOURCE=3_6_place_repair_timing do-generate_abstract
 	cp $(ingress_RESULTS)/xbar_ingress.lef $(ingress_WORK)/xbar_ingress.lef
 

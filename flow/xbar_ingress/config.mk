@@ -49,6 +49,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_ingress/pins.tcl
 export PLACE_DENSITY = 0.72
 
 # Clock tree
+# LVT buffers of one size keep the insertion delay low enough to leave room for the top's tree
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

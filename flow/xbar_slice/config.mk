@@ -55,6 +55,9 @@ export PLACE_DENSITY = 0.65
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 
 # Clock tree
+# LVT buffers of one size keep the insertion delay low enough to leave room for the top's tree
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -62,3 +65,4 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4

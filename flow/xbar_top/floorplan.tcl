@@ -77,6 +77,19 @@ set band_y0 [expr {$core_y0 + $slice_h}]
 set band_y1 $ingress_y
 puts "floorplan: band from [format %.2f $band_y0] to [format %.2f $band_y1] um, [format %.2f [expr {$band_y1 - $band_y0}]] um high"
 
+# Remove the rows of the channels and of a strip along the slices' north edges
+# The early global route overflowed where repair buffers piled up at the channel mouths and along the slice pins,
+# which need every track at that edge. Without rows no cell can land there, and the channels stay plain.
+set keep_out [expr {$band_y0 + 4.32}]
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < round($keep_out * $dbu)} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: removed $removed rows below [format %.2f $keep_out] um"
+
 # Swap in the scan flops before any region takes their instances
 source [file join [file dirname [info script]] .. common scan_replace.tcl]
 

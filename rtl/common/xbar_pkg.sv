@@ -25,6 +25,11 @@ package xbar_pkg;
 
   localparam int L2_CREDIT_W = 4;
 
+  // Payload clock gate groups
+  // A gate drives one group of a payload's flops and no tree of its own, so its clock pin is not early.
+  localparam int GATE_GROUP_W = 32;
+  localparam int FLIT_GATE_GROUPS = (FLIT_W + GATE_GROUP_W - 1) / GATE_GROUP_W;
+
   // Scan chains, sized for about 360 flops each against the 400-flop limit
   localparam int CHAIN_FLOPS = 360;
   localparam int SLICE_FLOPS = PORTS * FLIT_W + PORTS + FLIT_W + ORDER_DEPTH * BANK_W + 300;

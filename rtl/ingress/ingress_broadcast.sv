@@ -13,7 +13,6 @@ module ingress_broadcast
 );
 
   for (genvar p = 0; p < PORTS; p++) begin : g_lane
-    logic lane_clk;
     logic [FLIT_W-1:0] lane_flit;
     logic [SLICES-1:0] lane_valid;
 
@@ -27,15 +26,21 @@ module ingress_broadcast
     end
 
     // Load the payload on a grant
-    clock_gate u_gate (
-      .clk_in(clk),
-      .enable((|lane_grant[p*SLICES +: SLICES]) || !rst_n),
-      .test_enable(scan_en),
-      .clk_out(lane_clk)
-    );
+    for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
+      localparam int LOW = g * GATE_GROUP_W;
+      localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
+      logic group_clk;
 
-    always_ff @(posedge lane_clk) begin
-      lane_flit <= head_flit[p*FLIT_W +: FLIT_W];
+      clock_gate u_gate (
+        .clk_in(clk),
+        .enable((|lane_grant[p*SLICES +: SLICES]) || !rst_n),
+        .test_enable(scan_en),
+        .clk_out(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        lane_flit[HIGH:LOW] <= head_flit[p*FLIT_W+LOW +: HIGH-LOW+1];
+      end
     end
 
     assign bcast_valid[p*SLICES +: SLICES] = lane_valid;

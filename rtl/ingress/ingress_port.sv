@@ -68,20 +68,31 @@ module ingress_port
 
   // Capture into the tail entry
   for (genvar i = 0; i < PORT_DEPTH; i++) begin : g_entry
-    logic entry_clk;
     logic [FLIT_W-1:0] flit;
     logic [SLICE_W-1:0] slice;
 
-    clock_gate u_gate (
-      .clk_in(clk),
-      .enable(write_entry[i] || !rst_n),
-      .test_enable(scan_en),
-      .clk_out(entry_clk)
-    );
+    for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
+      localparam int LOW = g * GATE_GROUP_W;
+      localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
+      logic group_clk;
 
-    always_ff @(posedge entry_clk) begin
-      flit <= in_flit;
-      slice <= in_slice;
+      clock_gate u_gate (
+        .clk_in(clk),
+        .enable(write_entry[i] || !rst_n),
+        .test_enable(scan_en),
+        .clk_out(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        flit[HIGH:LOW] <= in_flit[HIGH:LOW];
+      end
+
+      // Keep the hashed slice with the last group
+      if (g == FLIT_GATE_GROUPS - 1) begin : g_slice
+        always_ff @(posedge group_clk) begin
+          slice <= in_slice;
+        end
+      end
     end
 
     assign entry_flit[i] = flit;

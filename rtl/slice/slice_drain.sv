@@ -28,7 +28,6 @@ module slice_drain
   logic                     drain_load;
   logic                     drain_valid;
   logic                     payload_enable;
-  logic                     payload_clock;
   logic [FLIT_W-1:0]        drain_word;
 
   // Read the head bank while an L2 credit is held
@@ -81,15 +80,21 @@ module slice_drain
   // Clock the payload only when a word arrives, so out_flit holds between flits
   assign payload_enable = drain_load | reset;
 
-  clock_gate u_payload_gate (
-    .clk_in(clk_root),
-    .enable(payload_enable),
-    .test_enable(scan_en),
-    .clk_out(payload_clock)
-  );
+  for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
+    localparam int LOW = g * GATE_GROUP_W;
+    localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
+    logic payload_clock;
 
-  always_ff @(posedge payload_clock) begin
-    out_flit <= drain_word;
+    clock_gate u_payload_gate (
+      .clk_in(clk_root),
+      .enable(payload_enable),
+      .test_enable(scan_en),
+      .clk_out(payload_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+      out_flit[HIGH:LOW] <= drain_word[HIGH:LOW];
+    end
   end
 
   // Return the credit with the flit, both at D+1

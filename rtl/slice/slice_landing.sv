@@ -26,21 +26,26 @@ module slice_landing
 
   for (genvar p = 0; p < PORTS; p++) begin : g_lane
     logic               lane_enable;
-    logic               lane_clock;
     logic [FLIT_W-1:0]  payload;
 
     // Clock the payload only when its lane delivers
     assign lane_enable = land_valid[p] | reset;
 
-    clock_gate u_lane_gate (
-      .clk_in(clk_root),
-      .enable(lane_enable),
-      .test_enable(scan_en),
-      .clk_out(lane_clock)
-    );
+    for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
+      localparam int LOW = g * GATE_GROUP_W;
+      localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
+      logic lane_clock;
 
-    always_ff @(posedge lane_clock) begin
-      payload <= land_flit[p*FLIT_W +: FLIT_W];
+      clock_gate u_lane_gate (
+        .clk_in(clk_root),
+        .enable(lane_enable),
+        .test_enable(scan_en),
+        .clk_out(lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        payload[HIGH:LOW] <= land_flit[p*FLIT_W+LOW +: HIGH-LOW+1];
+      end
     end
 
     assign landing_flit[p] = payload;

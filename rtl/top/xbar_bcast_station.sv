@@ -30,20 +30,25 @@ module xbar_bcast_station
   // Gate each lane's payload by its valids
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
     logic load;
-    logic lane_clk;
     logic [FLIT_W-1:0] payload;
 
     assign load = (|in_valid[lane*SLICES +: SLICES]) | !rst_n;
 
-    clock_gate u_gate (
-      .clk_in(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .clk_out(lane_clk)
-    );
+    for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
+      localparam int LOW = g * GATE_GROUP_W;
+      localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
+      logic lane_clk;
 
-    always_ff @(posedge lane_clk) begin
-      payload <= in_flit[lane*FLIT_W +: FLIT_W];
+      clock_gate u_gate (
+        .clk_in(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .clk_out(lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        payload[HIGH:LOW] <= in_flit[lane*FLIT_W+LOW +: HIGH-LOW+1];
+      end
     end
 
     assign out_flit[lane*FLIT_W +: FLIT_W] = payload;

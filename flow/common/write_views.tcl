@@ -1,0 +1,22 @@
+# Partition views for one corner
+
+# Read one corner only, since with both loaded the fast view takes the slow clock-to-output and hides hold at the top
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+
+# Read the constraints without the input driver, which write_timing_model would add to every arc
+set ::clock_tree_built 1
+set ::env(VIEW_SDC) 1
+source $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing model and the abstract
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+puts "views: $::env(VIEW_LIB)"
