@@ -13,8 +13,16 @@ include flow/scan.mk
 
 all: top-early-route pictures
 
-# Place the top on the partitions' placed abstracts
-top-place: slice-abstract ingress-views
+# Build the top on the partitions' routed abstracts and timing views
+top-floorplan: slice-views ingress-views
+slice-views: slice-final
+ingress-views: ingress-final
+
+# Rebuild every level to GDS and judge it: the partitions first, since the top's levels check reads their runs
+signoff: top-final
+	$(SIGNOFF) signoff/xbar_slice.toml
+	$(SIGNOFF) signoff/xbar_ingress.toml
+	$(SIGNOFF) signoff/xbar_top.toml
 
 # Checks of every landing: function at every level, the slice through placement, early constraints, floorplan
 ci: ci-function ci-flow ci-early ci-check

@@ -317,6 +317,11 @@ Three rules hold for every gate:
    reset.
 3. Each gate takes ``scan_en`` on its test enable.
 
+A payload gate is split into groups of 32 registers (``GATE_GROUP_W``), nine for a flit, each with its own gate on
+the same enable. A gate then drives its registers without a buffer tree below it, so its clock pin is not much earlier
+than theirs. With one gate for a whole flit, the first partition trees put each gate's clock pin 130 to 250 ps ahead
+of its registers, which the gate's enable setup lost and which added two tree levels to the insertion delay.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
@@ -329,16 +334,16 @@ Three rules hold for every gate:
        payload
      - registered wake, busy, four-cycle hold after busy falls, reset
    * - slice
-     - one leaf gate per landing lane payload
+     - one group of leaf gates per landing lane payload
      - the lane's ``land_valid``, reset
    * - ingress
-     - one gate per queue entry payload
+     - one group of gates per queue entry payload
      - the write to that entry, reset
    * - ingress
-     - one gate per broadcast lane payload
-     - the lane's grant, reset
+     - one group of gates per broadcast lane payload
+     - the port's head request, reset
    * - top
-     - one gate per station lane payload
+     - one group of gates per station lane payload
      - any valid of the lane, reset
    * - top
      - one gate per counter
@@ -351,6 +356,11 @@ A+2. The root gate is then open for the landing edge A+3. The slice counts as bu
 the drain holds a flit, or while an outgoing credit or a captured L2 credit is pending. The ``out<s>_credit`` capture
 register and the L2 credit counter run on the free-running clock to keep a credit that is returned while the slice
 sleeps. An RTL assertion checks that no lane valid arrives while the root gate is closed.
+
+A broadcast lane loads its payload in every cycle in which its port holds a head flit, granted or not. The grant
+comes at the end of the slice arbiters, too late for a gate enable, which must settle a gate setup ahead of the
+register edge. A lane that is not granted takes its head flit again, and the stations and slices ignore the lane while
+its valids are low. The cost is the payload clock of a port that waits on a full slice.
 
 Scan
 ====

@@ -53,11 +53,14 @@ $(1)-abstract: $(1)-place
 	cp $$($(1)_RESULTS)/$(2).lef $$($(1)_WORK)/$(2).lef
 
 # Write the routed partition's abstract and one timing view per corner, each in a session of its own
+# VIEW_STAGE=4_1_cts gives early views from the built tree, with estimated wires, so that the top can start.
+VIEW_STAGE ?= 6_final
 $(1)-views:
 	mkdir -p $$($(1)_WORK)/views
 	for corner in slow fast; do \
 	  libs="$$$$($$($(1)_RUN) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
-	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb \
+	    VIEW_SPEF=$$(if $$(filter 6_final,$$(VIEW_STAGE)),$$($(1)_RESULTS)/6_final.spef) PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
 	    VIEW_SDC_FILE=$$(shell sed -n 's/^export FLOW_SDC_FILE = //p;s/^export SDC_FILE = //p' $$($(1)_CONFIG) | head -1 | sed 's|$$$$(PROJECT_ROOT)|$(PROJECT_ROOT)|') \
 	    VIEW_NAME=$(2) VIEW_LIB=$$($(1)_WORK)/views/$(2)_$$$$corner.lib VIEW_LEF=$$($(1)_WORK)/views/$(2).lef \
 	    $$(OPENROAD) $(PROJECT_ROOT)/flow/common/write_views.tcl || exit 1; \

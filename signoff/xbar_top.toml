@@ -25,13 +25,13 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "xbar_slice"
-lef = "build/slice/results/asap7/xbar_slice/base/xbar_slice.lef"
+lef = "build/slice/views/xbar_slice.lef"
 gds = "build/slice/results/asap7/xbar_slice/base/6_final.gds"
 lib = { slow = "build/slice/views/xbar_slice_slow.lib", fast = "build/slice/views/xbar_slice_fast.lib" }
 
 [[macro]]
 name = "xbar_ingress"
-lef = "build/ingress/results/asap7/xbar_ingress/base/xbar_ingress.lef"
+lef = "build/ingress/views/xbar_ingress.lef"
 gds = "build/ingress/results/asap7/xbar_ingress/base/6_final.gds"
 lib = { slow = "build/ingress/views/xbar_ingress_slow.lib", fast = "build/ingress/views/xbar_ingress_fast.lib" }
 

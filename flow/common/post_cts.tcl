@@ -6,8 +6,10 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold
-repair_timing_helper
+# Repair setup, then hold
+# Bound the setup passes, since a pass that finds nothing left to gain can spin on the same endpoints for 20 minutes.
+repair_timing_helper -setup -max_passes 300
+repair_timing_helper -hold
 
 # Legalize the repair buffers
 detailed_placement

@@ -5,7 +5,15 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+
+# Take the extracted parasitics of the routed block, or estimate them on a block that is not routed yet
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Read the constraints without the input driver, which write_timing_model would add to every arc
 set ::clock_tree_built 1

@@ -55,3 +55,5 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair the worst fifth of the failing endpoints by TNS, since a full TNS pass spun for 20 minutes at -24 ps
+export TNS_END_PERCENT = 20

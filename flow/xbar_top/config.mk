@@ -26,16 +26,14 @@ export CORNER = WC
 # Leave adders to the generic map and ABC, since the platform's full-adder map builds ripple chains
 export ADDER_MAP_FILE :=
 
-# Partition views: abstracts from each partition's own build, and its Liberty once written
-INGRESS_VIEWS ?= $(PROJECT_ROOT)/build/ingress
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice
-INGRESS_LEF ?= $(INGRESS_VIEWS)/xbar_ingress.lef
-SLICE_LEF ?= $(SLICE_VIEWS)/xbar_slice.lef
-export ADDITIONAL_LEFS = $(INGRESS_LEF) $(SLICE_LEF)
-PARTITION_SLOW_LIBS = $(wildcard $(INGRESS_VIEWS)/results/asap7/xbar_ingress/base/xbar_ingress_slow.lib \
-  $(SLICE_VIEWS)/results/asap7/xbar_slice/base/xbar_slice_slow.lib)
-PARTITION_FAST_LIBS = $(wildcard $(INGRESS_VIEWS)/results/asap7/xbar_ingress/base/xbar_ingress_fast.lib \
-  $(SLICE_VIEWS)/results/asap7/xbar_slice/base/xbar_slice_fast.lib)
+# Partition views: each partition's abstract and its timing view per corner, from its own build
+INGRESS_VIEWS ?= $(PROJECT_ROOT)/build/ingress/views
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+export ADDITIONAL_LEFS = $(INGRESS_VIEWS)/xbar_ingress.lef $(SLICE_VIEWS)/xbar_slice.lef
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/ingress/results/asap7/xbar_ingress/base/6_final.gds \
+  $(PROJECT_ROOT)/build/slice/results/asap7/xbar_slice/base/6_final.gds
+PARTITION_SLOW_LIBS = $(wildcard $(INGRESS_VIEWS)/xbar_ingress_slow.lib $(SLICE_VIEWS)/xbar_slice_slow.lib)
+PARTITION_FAST_LIBS = $(wildcard $(INGRESS_VIEWS)/xbar_ingress_fast.lib $(SLICE_VIEWS)/xbar_slice_fast.lib)
 
 # Corners for placement and repair, slow for setup and fast for hold
 export CORNERS = slow fast

@@ -7,6 +7,7 @@ module ingress_broadcast
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic [PORTS*SLICES-1:0]  lane_grant,
+  input  logic [PORTS-1:0]         lane_head,
   input  logic [PORTS*FLIT_W-1:0]  head_flit,
   output logic [PORTS*SLICES-1:0]  bcast_valid,
   output logic [PORTS*FLIT_W-1:0]  bcast_flit
@@ -25,7 +26,9 @@ module ingress_broadcast
       end
     end
 
-    // Load the payload on a grant
+    // Load the payload while the port holds a head flit, granted or not
+    // A grant comes at the end of the arbiters, too late for a gate enable. A lane that is not granted only takes
+    // its head again, which the stations and slices ignore while its valids are low.
     for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
       localparam int LOW = g * GATE_GROUP_W;
       localparam int HIGH = (LOW + GATE_GROUP_W < FLIT_W) ? LOW + GATE_GROUP_W - 1 : FLIT_W - 1;
@@ -33,7 +36,7 @@ module ingress_broadcast
 
       clock_gate u_gate (
         .clk_in(clk),
-        .enable((|lane_grant[p*SLICES +: SLICES]) || !rst_n),
+        .enable(lane_head[p] || !rst_n),
         .test_enable(scan_en),
         .clk_out(group_clk)
       );

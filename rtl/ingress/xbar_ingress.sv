@@ -70,6 +70,7 @@ module xbar_ingress
   logic [PORTS-1:0] slice_grant [SLICES];
   logic [PORTS-1:0] pop;
   logic [PORTS*SLICES-1:0] lane_grant;
+  logic [PORTS-1:0] lane_head;
 
   // Register the partition reset
   always_ff @(posedge clk) begin
@@ -152,6 +153,7 @@ module xbar_ingress
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       pop[p] = 1'b0;
+      lane_head[p] = |head_request[p];
       for (int s = 0; s < SLICES; s++) begin
         lane_grant[p*SLICES + s] = slice_grant[s][p];
         pop[p] |= slice_grant[s][p];
@@ -165,6 +167,7 @@ module xbar_ingress
     .rst_n(rst_n_q),
     .scan_en(scan_en),
     .lane_grant(lane_grant),
+    .lane_head(lane_head),
     .head_flit(head_flit),
     .bcast_valid(bcast_valid),
     .bcast_flit(bcast_flit)
