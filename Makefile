@@ -7,6 +7,8 @@ SIGNOFF = signoff run -j $(SIGNOFF_CORES)
 include flow/flow.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/flat.mk
+include flow/signoff_scripts.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci ci-function ci-flow ci-early ci-check model signoff

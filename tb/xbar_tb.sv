@@ -161,6 +161,7 @@ module xbar_tb;
   int cluster_rate [PORTS];
   logic [SLICES-1:0] cluster_slices [PORTS];
   int cluster_budget [PORTS];
+  int cluster_gap [PORTS];
   flit_t cluster_pending [PORTS][$];
   bit credit_forbidden [PORTS];
   longint sent_total [PORTS];
@@ -202,6 +203,7 @@ module xbar_tb;
       cluster_rate[p] = 0;
       cluster_slices[p] = '1;
       cluster_budget[p] = 0;
+      cluster_gap[p] = 0;
       credit_forbidden[p] = 1'b0;
       sent_total[p] = 0;
       credits_total[p] = 0;
@@ -440,6 +442,12 @@ module xbar_tb;
     if (cluster_reset[p] || cluster_credits[p] == 0) begin
       return;
     end
+
+    // Leave the requested idle cycles between flits
+    if (cycle + 1 - last_send_cycle[p] <= cluster_gap[p]) begin
+      return;
+    end
+
     if (cluster_pending[p].size() != 0) begin
       flit = cluster_pending[p].pop_front();
     end else if (cluster_budget[p] != 0 && cluster_rate[p] > 0 && $urandom_range(99, 0) < cluster_rate[p]) begin
@@ -1153,34 +1161,39 @@ module xbar_tb;
     longint credits_before [SLICES];
 
     // Fill each slice from one port while its L2 has returned only two of its initial credits, so that
-    // nearly every entry lands alone after a fresh reset
-    l2_initial_count = 2;
-    start_up();
-    l2_initial_count = L2_CREDITS;
-    set_l2_delay(1, 1);
-    for (int s = 0; s < SLICES; s++) begin
-      port = 2 * s + 1;
-      l2_withhold[s] = 1'b1;
-      sent_before[s] = sent_total[port];
-      credits_before[s] = credits_total[port];
-      for (int i = 0; i < 2 + model.slice_credits + 1; i++) begin
-        cluster_pending[port].push_back(make_flit(port, s));
+    // nearly every entry lands alone after a fresh reset. The second fill leaves an idle cycle between
+    // landings, so that bank select sees settled fill levels at every landing.
+    for (int gap = 0; gap < 2; gap++) begin
+      l2_initial_count = 2;
+      start_up();
+      l2_initial_count = L2_CREDITS;
+      set_l2_delay(1, 1);
+      for (int s = 0; s < SLICES; s++) begin
+        port = 2 * s + 1;
+        cluster_gap[port] = gap;
+        l2_withhold[s] = 1'b1;
+        sent_before[s] = sent_total[port];
+        credits_before[s] = credits_total[port];
+        for (int i = 0; i < 2 + model.slice_credits + 1; i++) begin
+          cluster_pending[port].push_back(make_flit(port, s));
+        end
       end
-    end
-    wait_pending_sent(600, "fill after reset");
-    cycles(40);
-    for (int s = 0; s < SLICES; s++) begin
-      port = 2 * s + 1;
-      if (l2_received[s] != 2) fail($sformatf("slice %0d sent %0d flits on 2 L2 credits", s, l2_received[s]));
-      if ((sent_total[port] - sent_before[s]) - (credits_total[port] - credits_before[s]) != 1) begin
-        fail($sformatf("slice %0d took %0d flits from port %0d, expected %0d", s,
-                       sent_total[port] - sent_before[s] - 1, port, 2 + model.slice_credits));
+      wait_pending_sent(600, "fill after reset");
+      cycles(40);
+      for (int s = 0; s < SLICES; s++) begin
+        port = 2 * s + 1;
+        cluster_gap[port] = 0;
+        if (l2_received[s] != 2) fail($sformatf("slice %0d sent %0d flits on 2 L2 credits", s, l2_received[s]));
+        if ((sent_total[port] - sent_before[s]) - (credits_total[port] - credits_before[s]) != 1) begin
+          fail($sformatf("slice %0d took %0d flits from port %0d, expected %0d", s,
+                         sent_total[port] - sent_before[s] - 1, port, 2 + model.slice_credits));
+        end
+        l2_withhold[s] = 1'b0;
+        l2_owed[s] += L2_CREDITS - 2;
       end
-      l2_withhold[s] = 1'b0;
-      l2_owed[s] += L2_CREDITS - 2;
+      wait_drained(1000, "fill after reset");
+      note($sformatf("every slice filled from one port on two L2 credits, one flit every %0d cycles", gap + 1));
     end
-    wait_drained(1000, "fill after reset");
-    note("every slice filled from one port on two L2 credits, the rest returned late");
 
     // Send at once after reset while the L2 holds its credits back for 100 cycles
     for (int p = 0; p < PORTS; p++) begin

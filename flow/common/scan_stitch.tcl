@@ -67,15 +67,39 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     utl::error FLW 903 "Scan: no scan flops on clock $clock."
   }
 
-  # Order the flops along strips from north to south, every other strip running west
-  set keyed {}
+  # Group the flops by clock net, so that a chain leaves each gated branch once
+  # Interleaved branches put two trees' skew on many shift paths, which took 8,578 hold buffers in the ingress.
+  set groups {}
   foreach flop $flops {
     lassign $flop inst x y
-    set strip [expr {-int(floor($y / $strip_height))}]
-    set along [expr {$strip % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $strip $along $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
   }
-  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+
+  # Order the groups by their centres, and the flops in each group, along strips from north to south, every
+  # other strip running west
+  set keyed_groups {}
+  dict for {net members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set keyed {}
+    foreach flop $members {
+      lassign $flop inst x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set strip [expr {-int(floor($y / $strip_height))}]
+      set along [expr {$strip % 2 == 0 ? $x : -$x}]
+      lappend keyed [list $strip $along $inst]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set strip [expr {-int(floor($centre_y / $strip_height))}]
+    set along [expr {$strip % 2 == 0 ? $centre_x : -$centre_x}]
+    lappend keyed_groups [list $strip $along [lsort -integer -index 0 [lsort -real -index 1 $keyed]]]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -real -index 1 $keyed_groups]] {
+    lappend ordered {*}[lindex $group 2]
+  }
 
   # Cut the order into balanced chains
   set base [expr {$total / $count}]

@@ -25,14 +25,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan: a strip 530 um wide under the top's north edge. The first synthesis gave
-# 5,066 um2 of cells with 11,595 flops, and the scan swap that follows the floorplan adds
-# 0.0729 um2 a flop (DFFHQNx1 to SDFHx1), or 845 um2, with 23 um2 of taps: 5,934 um2 in all.
-# At 58% that needs 10,231 um2 of core, which over a core 527.84 um wide is 19.38 um, or
-# 72 rows of 0.27 um (19.44 um). The core sits 1.08 um inside the die on every side, which
-# leaves room for the edge pins and the end caps.
-export DIE_AREA = 0 0 530.00 21.60
-export CORE_AREA = 1.08 1.08 528.92 20.52
+# Floorplan: a strip 530 um wide under the top's north edge. The synthesis with grouped payload
+# gates gave 5,290 um2 of cells with 11,595 flops, and the scan swap that follows the floorplan
+# adds 0.0729 um2 a flop (DFFHQNx1 to SDFHx1), or 845 um2, with 23 um2 of taps: 6,158 um2 in all.
+# At 58% that needs 10,617 um2 of core, which over a core 527.84 um wide is 20.11 um, so 74 rows
+# of 0.27 um (19.98 um, 58.3%). The core sits 1.08 um inside the die on every side, which leaves
+# room for the edge pins and the end caps.
+export DIE_AREA = 0 0 530.00 22.14
+export CORE_AREA = 1.08 1.08 528.92 21.06
 export PDN_TCL = $(FLOW_DIR)/xbar_ingress/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/xbar_ingress/floorplan.tcl
 export SCAN_CHAINS = clk 0 33

@@ -41,11 +41,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 
 # Floorplan: 540 um wide for the ingress strip of 530 um and four slices of 111.56 um with
-# channels of 12 um. The height is 829 rows (223.83 um) for a slice of 155.25 um, the strip
-# of 21.6 um and a band of 46.98 um between them, inside a margin of 1.08 um. The band's
+# channels of 12 um. The height is 831 rows (224.37 um) for a slice of 155.25 um, the strip
+# of 22.14 um and a band of 46.98 um between them, inside a margin of 1.08 um. The band's
 # height is set by its east-west tracks for the broadcast, not by the cells in it.
-export DIE_AREA = 0 0 540.00 225.99
-export CORE_AREA = 1.08 1.08 538.92 224.91
+export DIE_AREA = 0 0 540.00 226.53
+export CORE_AREA = 1.08 1.08 538.92 225.45
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/xbar_top/floorplan.tcl
 export SCAN_CHAINS = clk 69 8 pclk 77 1
 export MACRO_PLACE_HALO = 1.08 1.08

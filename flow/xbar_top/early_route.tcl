@@ -6,9 +6,12 @@ read_db $results/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Route signals up to M8 with the platform's track adjustment, leaving M9 to the supply
+# Route signals up to M8 with the platform's track adjustment, or EARLY_ADJUSTMENTS, leaving M9 to the supply
 # Take the rounds of rip-up from EARLY_ITERATIONS, 10 by default, since an overflowing run can spin for an hour.
 set adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25 M8 0.25}
+if {[info exists ::env(EARLY_ADJUSTMENTS)]} {
+  set adjustments $::env(EARLY_ADJUSTMENTS)
+}
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
