@@ -15,13 +15,12 @@ include flow/signoff_scripts.mk
 
 all: top-early-route pictures
 
-# Build the top on the partitions' routed abstracts and timing views
-top-floorplan: slice-views ingress-views
-slice-views: slice-final
-ingress-views: ingress-final
-
-# Rebuild every level to GDS and judge it: the partitions first, since the top's levels check reads their runs
-signoff: top-final
+# Rebuild every level to GDS and judge it
+# The partitions go first, since the top is built on their views and its levels check reads their runs.
+signoff:
+	$(MAKE) slice-final ingress-final
+	$(MAKE) slice-views ingress-views
+	$(MAKE) top-final
 	$(SIGNOFF) signoff/xbar_slice.toml
 	$(SIGNOFF) signoff/xbar_ingress.toml
 	$(SIGNOFF) signoff/xbar_top.toml

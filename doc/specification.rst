@@ -468,8 +468,10 @@ Ingress
    * - Utilization at 530 x 18 (estimate)
      - 5,500 / 9,540 = 58%
 
-The first synthesis gave 5,066 um² of cells, and 5,934 um² with the scan flops and taps, so the flow sizes the strip
-at 530 x 21.6 um (72 rows) for 58% at the start.
+The first synthesis gave 5,066 um² of cells, and 5,934 um² with the scan flops and taps, so the flow first sized the
+strip at 530 x 21.6 um (72 rows). The synthesis with grouped payload gates gives 5,290 um², or 6,158 um² with the scan
+flops and taps, and the placed strip stood at 65.6%. The strip is therefore 530 x 22.14 um (74 rows), which puts the
+start at 58.3%.
 
 Each port's queue and its broadcast register sit under the port's pins, with its broadcast outputs on the south edge.
 The per-slice arbiters and credit counters are at the centre. The ingress routes to M5 so that the top can carry the
@@ -503,7 +505,7 @@ by the tracks of the broadcast and not by its cells. The top routes signals to M
    * - north edge, middle
      - ``clk`` and ``rst_n``
 
-With the measured partitions the top is 540 x 226 um: the strip of 21.6 um, a band of 47 um and the slice row of
+With the measured partitions the top is 540 x 226.5 um: the strip of 22.14 um, a band of 47 um and the slice row of
 155.3 um, with channels of 12 um. The band grew from 37 um after the first early route overflowed (see the run
 records).
 
@@ -786,14 +788,15 @@ is recorded here.
      - the queue entries are the capture registers, written at edge A
    * - Ingress outline
      - 530 x 20 um
-     - 530 x 21.6 um, sized from the first synthesis (5,934 um2 with the scan flops and taps) at 58%
+     - 530 x 22.14 um, sized from the synthesis with grouped payload gates (6,158 um2 with the scan flops and taps)
+       at 58%
    * - Slice outline
      - 120 x 170 um
      - 111.6 x 155.3 um, sized from the first synthesis (2,136 um2 of cells and 6,576 um2 of macros) at 52%, with a
        central channel of 42.9 um
    * - Station band
      - about 35 um
-     - 47 um, after the first early route of the top overflowed with a 35 um band; the top is 540 x 226 um
+     - 47 um, after the first early route of the top overflowed with a 35 um band; the top is 540 x 226.5 um
    * - Same-cycle order across ports
      - the bank-select round-robin
      - the slice's lane pointer equals the ingress grant pointer whenever no flit lies between them (an invariant of

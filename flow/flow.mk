@@ -54,6 +54,7 @@ $(1)-abstract: $(1)-place
 
 # Write the routed partition's abstract and one timing view per corner, each in a session of its own
 # VIEW_STAGE=4_1_cts gives early views from the built tree, with estimated wires, so that the top can start.
+# The abstract keeps its date when its content is unchanged, so that the top's stages are not rerun.
 VIEW_STAGE ?= 6_final
 $(1)-views:
 	mkdir -p $$($(1)_WORK)/views
@@ -62,9 +63,12 @@ $(1)-views:
 	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb \
 	    VIEW_SPEF=$$(if $$(filter 6_final,$$(VIEW_STAGE)),$$($(1)_RESULTS)/6_final.spef) PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
 	    VIEW_SDC_FILE=$$(shell sed -n 's/^export FLOW_SDC_FILE = //p;s/^export SDC_FILE = //p' $$($(1)_CONFIG) | head -1 | sed 's|$$$$(PROJECT_ROOT)|$(PROJECT_ROOT)|') \
-	    VIEW_NAME=$(2) VIEW_LIB=$$($(1)_WORK)/views/$(2)_$$$$corner.lib VIEW_LEF=$$($(1)_WORK)/views/$(2).lef \
+	    VIEW_NAME=$(2) VIEW_LIB=$$($(1)_WORK)/views/$(2)_$$$$corner.lib VIEW_LEF=$$($(1)_WORK)/views/$(2).lef.new \
 	    $$(OPENROAD) $(PROJECT_ROOT)/flow/common/write_views.tcl || exit 1; \
 	done
+	cmp -s $$($(1)_WORK)/views/$(2).lef.new $$($(1)_WORK)/views/$(2).lef \
+	  || mv $$($(1)_WORK)/views/$(2).lef.new $$($(1)_WORK)/views/$(2).lef
+	rm -f $$($(1)_WORK)/views/$(2).lef.new
 
 # Hold the placed design to the floorplan and scan targets
 $(1)-check:

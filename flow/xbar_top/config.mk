@@ -64,11 +64,19 @@ export DONT_BUFFER_PORTS = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
+# LVT buffers of one size, as in the partitions, to keep the whole hierarchy's insertion delay low
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 20
 
 # Routing: signals up to M8, and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M8
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(FLOW_DIR)/xbar_top/fastroute.tcl
+# Go on to detailed routing with the overflow that 30 rounds leave at the slice pin rows, so that the router's own
+# markers show what is left; the early routes never cleared it (see the run records)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
