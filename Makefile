@@ -29,11 +29,11 @@ signoff:
 ci: ci-function ci-flow ci-early ci-check
 	@echo "ci: all checks passed"
 
-# Run the bench and mutants through signoff at every level
+# Run the bench, coverage and mutants through signoff at every level
 ci-function:
-	$(SIGNOFF) signoff/xbar_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-	$(SIGNOFF) signoff/xbar_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
-	$(SIGNOFF) signoff/xbar_ingress.toml --only lock,design,bench,mutants --out build/signoff/ci_ingress_function
+	$(SIGNOFF) signoff/xbar_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) signoff/xbar_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) signoff/xbar_ingress.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ingress_function
 
 # Place the slice, and synthesize the other levels for their early checks
 ci-flow: slice-place ingress-netlist top-netlist

@@ -91,10 +91,92 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - ``xbar_slice``
+     - `partition trees`_, one gate per flit
+     - tree, stopped in repair
+     - -23.7
+     - -406
+     - -
+     - -
+     - -
+     - -
+   * - ``xbar_ingress``
+     - `partition trees`_, one gate per flit
+     - tree, stopped in repair
+     - -257.7
+     - -44,289
+     - -
+     - -
+     - -
+     - -
+   * - ``xbar_ingress``
+     - `partition trees`_, grouped gates
+     - tree, RSZ-0060
+     - -204.9
+     - -12,763
+     - -
+     - -
+     - -
+     - -
+   * - ``xbar_slice``
+     - `partition trees`_, final settings
+     - tree
+     - -0.33
+     - -0.33
+     - +11.7
+     - -
+     - -
+     - 2,720 (placed)
+   * - ``xbar_ingress``
+     - `partition trees`_, final settings
+     - tree
+     - -3.0
+     - -
+     - +9.8
+     - -
+     - -
+     - 6,562 (placed)
+   * - ``xbar_top``
+     - `top early route`_ 5
+     - global route
+     - -
+     - -
+     - -
+     - 521
+     - -
+     - -
+   * - ``xbar_top``
+     - `top early route`_ 6
+     - global route
+     - -
+     - -
+     - -
+     - 446
+     - -
+     - -
+   * - ``xbar_top``
+     - `top early route`_ 7
+     - global route
+     - -
+     - -
+     - -
+     - 507
+     - -
+     - -
+   * - ``xbar_top``
+     - `top early route`_ 8
+     - global route
+     - -
+     - -
+     - -
+     - 814
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
 .. _top early route: top_early_route.rst
+.. _partition trees: partition_trees.rst
 
 Records of the function runs are in `bench and mutants <bench_mutants.rst>`_ and
 `throughput <throughput.rst>`_.

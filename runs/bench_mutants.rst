@@ -56,6 +56,44 @@ Result
 
 The twelve runs take 3.0 s of simulation together, and the top's coverage is 100% of 476 lines and 136 branches.
 
+Grouped gates and the half-rate fill
+====================================
+
+The payload clock gates were later split into groups of 32 registers at every level, which changed every level's
+draw. The ``l2_credits`` run gained a phase that fills a slice at half rate with two L2 credits, which catches a
+mutant that let a bank overflow. On that RTL, with ``signoff run --only lock,design,bench,coverage,mutants`` at each
+level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 20 15
+
+   * - Level
+     - Lines and branches
+     - All modules
+     - Control logic
+     - Verdict
+   * - ``xbar_top``
+     - 478/478, 136/136
+     - 27 of 30
+     - 19 of 20
+     - pass
+   * - ``xbar_ingress``
+     - 145/145, 28/28
+     - 27 of 30
+     - 18 of 20
+     - pass
+   * - ``xbar_slice``
+     - 213/213, 61/61
+     - 25 of 30
+     - 15 of 20
+     - open, in ``signoff/pending``
+
+The slice's survivors are now 4, 7, 15, 26 and 28. Number 7 holds the root gate's test enable at 1, and 4 and 15
+also keep the root gate open. Numbers 26 and 28 change which of two equally full banks takes an entry; 28 was
+checked in its netlist and always breaks the tie toward bank 3, with the same output order, timing and data. The
+bench does not reach inside the design, since the same bench runs on the flattened netlists.
+
 Survivors that no run can show
 ==============================
 

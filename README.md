@@ -9,9 +9,9 @@ stations and an APB register block on its own 100 MHz clock.
 
 ![Top floorplan: the ingress strip, the station band and the four slices](runs/img/xbar_top_floorplan.png)
 
-The design is **not signed off**. This state has the full RTL, the testbench, the protocol models, constraints by mode
-and every level synthesized and placed on its floorplan. The clock trees, routing, GDS and whole sign-off runs are
-not done yet.
+The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
+floorplan. Both partitions have clock trees and are being routed; the top has its tree on the partitions' early views.
+No level has passed a whole sign-off run yet.
 
 ## Targets
 
@@ -20,19 +20,38 @@ not done yet.
 | Throughput, uniform load | at least 3.95 flits a cycle | 3.97 on the bench's default seed; mean 3.945 over ten seeds (a miss, see Open) | `signoff --only bench`, [throughput](runs/throughput.rst) |
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
-| Placed setup at SS, slice | WNS no worse than -45 ps | +1.09 ps worst slack | [slice placement](runs/slice_placement.rst), run 2 |
-| Placed setup at SS, ingress | WNS no worse than -45 ps | -39.6 ps | [ingress placement](runs/ingress_placement.rst), run 2 |
-| Placed setup at SS, top own logic | WNS no worse than -45 ps | +142 ps, partitions as black boxes | [top early route](runs/top_early_route.rst) |
-| Broadcast fits the top | no global-route overflow | 418 overflows (a miss) | [top early route](runs/top_early_route.rst) |
-| Scan chains | at most 400 flops | slice 314, ingress 355 (every chain flushed), top 343 (not flushed) | `make scan-flush-slice scan-flush-ingress` |
+| Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20, ingress 27/30 and 18/20, slice 25/30 and 15/20 (a miss) | `signoff --only mutants`, [bench and mutants](runs/bench_mutants.rst) |
+| Setup after the tree, SS, estimated wires | no negative slack | slice -0.33 ps, ingress -3.0 ps | [partition trees](runs/partition_trees.rst) |
+| Hold after the tree, estimated wires | no negative slack | slice +11.7 ps, ingress +9.8 ps | [partition trees](runs/partition_trees.rst) |
+| Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | not measured on a built top; partitions alone 464 ps (slice) and 430 ps (ingress) | [partition trees](runs/partition_trees.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | not run | |
+| Broadcast fits the top | no global-route overflow | 446 overflows at best (a miss) | [top early route](runs/top_early_route.rst), run 6 |
+| Scan chains | at most 400 flops | slice 314, ingress 355, top 78 chains with 355 at most, every chain flushed on the placed netlists | `make scan-flush-slice scan-flush-ingress scan-flush-top` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
-| Utilization at the start | slice 52%, ingress 58% | slice 55.1%, ingress 63.3% after placement | `make slice-check`, `make ingress-check` |
+| Utilization at the start | slice 52%, ingress 58% | placed: slice 55.5%, ingress 62.2% | `make utilization-slice utilization-ingress LAYOUT_STAGE=3_place` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
-| Setup at SS and hold at SS and FF after routing, 5% OCV | no negative slack | not run | |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Skew and insertion delay | 100 ps, 595 ps | not run (a trial slice tree gave 496 to 659 ps) | |
-| Idle power | at most 15% of full load | not run | |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
+| Idle power | at most 15% of full load | slice 6.5% on its tree netlist with estimated wires; ingress and top not run | `make idle-power-slice LAYOUT_STAGE=4_1_cts` |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | not run | `make ir-drop-sum` after the whole sign-off runs |
+
+Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
+
+## RTL freeze
+
+The commit proposed as the RTL freeze is `f9771e2` (the last RTL change: broadcast lanes loaded on a head request).
+The outlines that the utilization targets give at that RTL, from `scripts/utilization.tcl` on the synthesized
+netlists with the scan swap and taps:
+
+| Level | Die (um) | Core (um) | Utilization at the start |
+|---|---|---|---|
+| `xbar_slice` | 112.806 x 157.140 | 110.646 x 154.980 (574 rows) | 52.0% |
+| `xbar_ingress` | 530.000 x 22.140 | 527.840 x 19.980 (74 rows) | 58.3% |
+| `xbar_top` | 540.000 x 228.420 | 537.840 x 226.260 | set by routing |
+
+The ingress already has its outline. The slice is still built at 111.564 x 155.25 um (55.5% placed); the top's height
+follows the slice's and the strip's.
 
 ## Tools
 
@@ -46,13 +65,29 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on every level, takes the slice through global placement,
+It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the slice through placement,
 synthesizes the ingress and the top, runs `signoff run --early` on every level, and holds the placed slice to its
 floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check failing on a wrong top layer).
 
-Flow stages run per level: `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`,
-`slice-route`, `slice-final`, and the same for `ingress` and `top`. `make top-early-route` gives the top's early
-global route with the partitions as blocks. `make model` runs the Murphi models outside CI.
+`make signoff` rebuilds every level from the sources to GDS, writes each partition's abstract and one timing view per
+corner (`make slice-views ingress-views`, each corner in a session of its own), builds the top on them, and runs
+`signoff` on the slice, the ingress and the top. Flow stages run per level: `make slice-synth`, `slice-floorplan`,
+`slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, and the same for `ingress` and `top`.
+
+The project's own checks, for the targets that `signoff` does not measure, each with a `-negative` target that shows
+it failing on a bad input:
+
+| Target | Checks |
+|---|---|
+| `flat-timing` | setup and hold across the hierarchy in `sta`, by mode and corner, with insertion delay and skew over every register (`FLAT_STAGE=final` for the routed levels) |
+| `scan-flush-slice`, `scan-flush-ingress`, `scan-flush-top` | a pattern shifted through every chain of a level's netlist, with the longest chain against 400 flops |
+| `idle-power-slice`, `idle-power-ingress`, `idle-power-top` | standard-cell power of the idle run against the workload run |
+| `ir-drop-sum` | the top's and the worst partition's static drop per rail, from the whole sign-off runs |
+| `utilization-slice`, `utilization-ingress` | placed and final utilization, and the outline that gives the target |
+| `vt-share`, `channel-width`, `reset-xcheck` | SLVT share, channels between slices, control outputs after reset in four states |
+
+`make top-early-route` gives the top's early global route with the partitions as blocks. `make model` runs the
+Murphi models outside CI.
 
 ## Documents
 
@@ -67,10 +102,13 @@ global route with the partitions as blocks. `make model` runs the Murphi models 
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- The top's early global route still overflows at the slice pin rows (418 in run 2); a rerun with 40 rounds of rip-up
-  was stopped unfinished at the end of the session, so the broadcast is not yet shown to fit.
-- The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only change clock-gate
-  enables or which bank takes an entry ([bench and mutants](runs/bench_mutants.rst)). It stands in `signoff/pending`.
-- No clock tree has been closed, and no level has been routed; there are no GDS, partition timing views per corner,
-  flat timing, rebudget, IR-drop or power figures, and no hand-off views yet.
-- The top's own scan chains are stitched at placement but not flushed by `scan_flush`.
+- The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes. The flow
+  goes on to detailed routing with what 30 rounds leave, so the broadcast is not yet shown to fit.
+- Skew: both partition trees miss 100 ps (125 and 129 ps), and their insertion delays leave the top 131 ps of the
+  595 ps budget. The builder delays the free-running registers by a chain of buffers to meet the gated branches.
+- The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only keep the root clock
+  gate open or change which of two equally full banks takes an entry, which no pin shows. It stands in
+  `signoff/pending`.
+- No level has been routed to the end, streamed or run whole through `signoff`; there is no flat timing on extracted
+  parasitics, no rebudget, no IR drop and no idle power of the ingress or the top yet.
+- The slice still has its first outline; the outline for 52% is in the RTL freeze table above.
