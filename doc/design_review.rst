@@ -87,8 +87,9 @@ named in the last column are testbench runs unless stated otherwise.
      - One station stage per lane, placed in the band under the lane's port, so that about 2,300 wires cross each
        cut. M8 over the slice row carries few supply straps, and the specification gives a track budget per layer.
      - The first top global route with the partition abstracts and the top grid, with no overflow and the usage per
-       layer at the busiest cut reported. Still open: the second early route left 418 overflows at the slice pins,
-       with 56% of the tracks used at the busiest cut.
+       layer at the busiest cut reported. Still open: eight early routes left 446 to 2,054 overflows, all in the
+       gcell rows at the slice pin row beside the channels, with 56% of the tracks used at the busiest cut. The
+       flow's top route goes on to detailed routing with what 30 rounds leave.
    * - 9
      - With the write multiplexers beside the banks, the 53.5 um central channel of the slice must carry 2,272
        landing bits past the upper macros and 566 read bits, 146% of its 1,950 usable tracks on M3 and M5.
@@ -112,8 +113,9 @@ named in the last column are testbench runs unless stated otherwise.
      - minor
      - The slice budget is derived from the whole range of flights. The top pads its short branches to guarantee the
        minimum delay, and both ends stand in the budget table.
-     - Flat timing in the next step, with extracted parasitics at SS and FF, reporting the arrival at the broadcast
-       pins of all four slices against the slice budget.
+     - Flat timing (``make flat-timing FLAT_STAGE=final``), with extracted parasitics at SS and FF, reporting the
+       worst paths into each slice copy. It has run end to end on the placed netlists only; the run on the routed
+       levels is still open.
    * - 12
      - The port budgets leave out the 595 ps insertion delay. Counted from the ``clk`` pin, an output launched by a
        register that sees the clock 595 ps late reaches its pin after about 650 ps, against the 454.5 ps that a 50%
