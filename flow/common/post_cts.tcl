@@ -71,7 +71,9 @@ if {[info exists ::sram_clocks] && [llength $::sram_clocks] > 0} {
 # Repair setup, then hold
 # Bound the setup passes, since a pass that finds nothing left to gain can spin on the same endpoints for 20 minutes.
 repair_timing_helper -setup -max_passes 300
-repair_timing_helper -hold
+# Allow hold buffers up to 60% of the instances, since the top's stations need two or three on each of 2,264
+# broadcast bits and the default 20% stopped its repair (RSZ-0060)
+repair_timing_helper -hold -max_buffer_percent 60
 
 # Legalize the repair buffers
 detailed_placement
