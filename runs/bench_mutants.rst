@@ -80,16 +80,18 @@ level:
      - pass
    * - ``xbar_ingress``
      - 145/145, 28/28
-     - 27 of 30
-     - 18 of 20
-     - pass
+     - 27 of 30, then 25 of 30
+     - 18 of 20, then 19 of 20
+     - pass, then open, in ``signoff/pending``
    * - ``xbar_slice``
      - 213/213, 61/61
      - 25 of 30
      - 15 of 20
      - open, in ``signoff/pending``
 
-The slice's survivors are now 4, 7, 15, 26 and 28. Number 7 holds the root gate's test enable at 1, and 4 and 15
+The ingress figures after "then" come from the RTL whose broadcast lanes load on a head request, which changed the
+draw again. Its survivors open a broadcast lane's payload gates in more cycles (four), hold a wake bit set (one), or
+leave a queue entry's gate shut in reset (one, control logic). The slice's survivors are now 4, 7, 15, 26 and 28. Number 7 holds the root gate's test enable at 1, and 4 and 15
 also keep the root gate open. Numbers 26 and 28 change which of two equally full banks takes an entry; 28 was
 checked in its netlist and always breaks the tie toward bank 3, with the same output order, timing and data. The
 bench does not reach inside the design, since the same bench runs on the flattened netlists.

@@ -21,7 +21,7 @@ No level has passed a whole sign-off run yet.
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20, ingress 27/30 and 18/20, slice 25/30 and 15/20 (a miss) | `signoff --only mutants`, [bench and mutants](runs/bench_mutants.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20, ingress 25/30 and 19/20 (a miss), slice 25/30 and 15/20 (a miss) | `signoff --only mutants`, [bench and mutants](runs/bench_mutants.rst) |
 | Setup after the tree, SS, estimated wires | no negative slack | slice -0.33 ps, ingress -3.0 ps | [partition trees](runs/partition_trees.rst) |
 | Hold after the tree, estimated wires | no negative slack | slice +11.7 ps, ingress +9.8 ps | [partition trees](runs/partition_trees.rst) |
 | Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
@@ -106,6 +106,8 @@ Murphi models outside CI.
   goes on to detailed routing with what 30 rounds leave, so the broadcast is not yet shown to fit.
 - Skew: both partition trees miss 100 ps (125 and 129 ps), and their insertion delays leave the top 131 ps of the
   595 ps budget. The builder delays the free-running registers by a chain of buffers to meet the gated branches.
+- The ingress's mutants check catches 25 of 30 since the broadcast lanes load on a head request; its survivors only
+  open payload gates more often or hold a wake bit. It stands in `signoff/pending`.
 - The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only keep the root clock
   gate open or change which of two equally full banks takes an entry, which no pin shows. It stands in
   `signoff/pending`.
