@@ -53,12 +53,13 @@ $(1)-abstract: $(1)-place
 	cp $$($(1)_RESULTS)/$(2).lef $$($(1)_WORK)/$(2).lef
 
 # Write the routed partition's abstract and one timing view per corner, each in a session of its own
+# The typical view serves sign-off's power run at the top, which reads the typical corner.
 # VIEW_STAGE=4_1_cts gives early views from the built tree, with estimated wires, so that the top can start.
 # The abstract keeps its date when its content is unchanged, so that the top's stages are not rerun.
 VIEW_STAGE ?= 6_final
 $(1)-views:
 	mkdir -p $$($(1)_WORK)/views
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  libs="$$$$($$($(1)_RUN) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	  VIEW_LIBS="$$$$libs" VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb \
 	    VIEW_SPEF=$$(if $$(filter 6_final,$$(VIEW_STAGE)),$$($(1)_RESULTS)/6_final.spef) PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \

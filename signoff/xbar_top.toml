@@ -27,13 +27,13 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "xbar_slice"
 lef = "build/slice/views/xbar_slice.lef"
 gds = "build/slice/results/asap7/xbar_slice/base/6_final.gds"
-lib = { slow = "build/slice/views/xbar_slice_slow.lib", fast = "build/slice/views/xbar_slice_fast.lib" }
+lib = { slow = "build/slice/views/xbar_slice_slow.lib", fast = "build/slice/views/xbar_slice_fast.lib", typical = "build/slice/views/xbar_slice_typical.lib" }
 
 [[macro]]
 name = "xbar_ingress"
 lef = "build/ingress/views/xbar_ingress.lef"
 gds = "build/ingress/results/asap7/xbar_ingress/base/6_final.gds"
-lib = { slow = "build/ingress/views/xbar_ingress_slow.lib", fast = "build/ingress/views/xbar_ingress_fast.lib" }
+lib = { slow = "build/ingress/views/xbar_ingress_slow.lib", fast = "build/ingress/views/xbar_ingress_fast.lib", typical = "build/ingress/views/xbar_ingress_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

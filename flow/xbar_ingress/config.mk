@@ -24,6 +24,8 @@ export ADDER_MAP_FILE :=
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner is only for the timing view that sign-off reads for power at the top
+TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan: a strip 530 um wide under the top's north edge. The synthesis with grouped payload
 # gates gave 5,290 um2 of cells with 11,595 flops, and the scan swap that follows the floorplan
