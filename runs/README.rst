@@ -172,11 +172,30 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 814
      - -
      - -
+   * - ``xbar_slice``
+     - `partition routes`_
+     - global route
+     - -98.2
+     - -590
+     - -34.8
+     - 0
+     - 17,239 after the first pass
+     - -
+   * - ``xbar_ingress``
+     - `partition routes`_
+     - global route
+     - -90.1
+     - -4,488
+     - -33.8
+     - 0
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
 .. _top early route: top_early_route.rst
 .. _partition trees: partition_trees.rst
+.. _partition routes: partition_routes.rst
 
 Records of the function runs are in `bench and mutants <bench_mutants.rst>`_ and
 `throughput <throughput.rst>`_.
