@@ -33,7 +33,7 @@ No level has passed a whole sign-off run yet.
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.5%, ingress 62.2% | `make utilization-slice utilization-ingress LAYOUT_STAGE=3_place` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Idle power | at most 15% of full load | slice 6.5% on its tree netlist with estimated wires; ingress and top not run | `make idle-power-slice LAYOUT_STAGE=4_1_cts` |
+| Idle power | at most 15% of full load | slice 6.5% and ingress 10.8%, each on its tree netlist with estimated wires; top not run | `make idle-power-slice idle-power-ingress LAYOUT_STAGE=4_1_cts` |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run | `make ir-drop-sum` after the whole sign-off runs |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
@@ -112,5 +112,5 @@ Murphi models outside CI.
   gate open or change which of two equally full banks takes an entry, which no pin shows. It stands in
   `signoff/pending`.
 - No level has been routed to the end, streamed or run whole through `signoff`; there is no flat timing on extracted
-  parasitics, no rebudget, no IR drop and no idle power of the ingress or the top yet.
+  parasitics, no rebudget, no IR drop and no idle power of the top yet.
 - The slice still has its first outline; the outline for 52% is in the RTL freeze table above.
