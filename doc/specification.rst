@@ -266,6 +266,14 @@ registers, balanced against each partition's insertion delay from its abstract. 
 300 ps for the top tree and 295 ps for a partition tree. This keeps the insertion delay within 595 ps through the
 hierarchy, and the skew must stay within 100 ps. Setup uncertainty is 27 ps and hold uncertainty 10 ps.
 
+The partition trees are built from LVT BUFx12 buffers, with clock wires estimated on M5. The builder would put the
+slice's SRAMs on a tree of their own and delay every register to the latest SRAM pin, so their clock pins are taken
+off the net while the tree is built. Each SRAM is then hung on the nearest leaf of the gated tree and delayed by clock
+buffers to 50 ps after the registers' mean arrival. The 50 ps is useful skew for the write path, which bank select
+sets, taken from the read path into the drain, which has about 380 ps to spare. The first trees with these settings
+came to 339 to 464 ps in the slice and 301 to 430 ps in the ingress, which is over the partition budget of 295 ps,
+with skews of 125 and 129 ps (see the run records).
+
 Port budgets count from the mean arrival of ``clk`` at the port registers, not from the ``clk`` pin. The chip balances
 the clocks of the clusters and L2 slices to the insertion delay of this block, and their edges coincide with the edge
 at the block's port registers. The SDCs of all three levels state their port delays this way with ``at_mean_arrival``,
@@ -366,7 +374,8 @@ Scan
 ====
 
 All flops except the synchronizers are scan flops. A chain holds at most 400 flops of one clock domain and is sized
-for about 360, stitched by location inside its level. The chain counts are functions of the parameters in the common
+for about 360, stitched by location inside its level. The stitch visits the flops of each clock net together, so that
+a chain leaves each gated branch once and few shift paths carry the skew between two branches. The chain counts are functions of the parameters in the common
 package.
 
 .. list-table::
