@@ -190,12 +190,49 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - ``xbar_top``
+     - `top tree`_ 1
+     - tree
+     - -4,902
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``xbar_top``
+     - `top tree`_ 2
+     - tree, RSZ-0060
+     - -600.7
+     - -119,937
+     - -20.1
+     - -
+     - -
+     - -
+   * - ``xbar_top``
+     - `top tree`_ 3
+     - tree, DRT-0073 in global route
+     - -600.7
+     - -119,937
+     - +10.0
+     - -
+     - -
+     - -
+   * - ``xbar_top``
+     - `top tree`_ 4
+     - tree
+     - -168.9
+     - -120,439
+     - +10.0
+     - -
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
 .. _top early route: top_early_route.rst
 .. _partition trees: partition_trees.rst
 .. _partition routes: partition_routes.rst
+.. _top tree: top_tree.rst
 
 Records of the function runs are in `bench and mutants <bench_mutants.rst>`_ and
 `throughput <throughput.rst>`_.

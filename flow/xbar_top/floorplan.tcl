@@ -41,7 +41,8 @@ foreach name [lsort -dictionary [dict keys $by_name]] {
 set ingress_w [expr {[[$ingress getMaster] getWidth] / double($dbu)}]
 set ingress_h [expr {[[$ingress getMaster] getHeight] / double($dbu)}]
 set ingress_x [snap [expr {0.5 * ($core_x0 + $core_x1 - $ingress_w)}] $x_grid]
-set ingress_y [expr {$core_y1 - $ingress_h}]
+# Keep its origin on the M4 track grid too, for its side pins on M4, and so on a multiple of 2.16 um (8 rows)
+set ingress_y [expr {floor(($core_y1 - $ingress_h) / 2.16) * 2.16}]
 place_inst -name [$ingress getName] -origin [list $ingress_x $ingress_y] -orientation R0 -status FIRM
 puts "floorplan: [$ingress getName] at ($ingress_x, $ingress_y), $ingress_w x $ingress_h"
 
