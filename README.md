@@ -11,7 +11,7 @@ stations and an APB register block on its own 100 MHz clock.
 
 The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
 floorplan. Both partitions have clock trees and are being routed; the top has its tree on the partitions' early views.
-No level has passed a whole sign-off run yet.
+No level has finished routing or passed a whole sign-off run yet.
 
 ## Targets
 
@@ -25,7 +25,7 @@ No level has passed a whole sign-off run yet.
 | Setup after the tree, SS, estimated wires | no negative slack | slice -0.33 ps, ingress -3.0 ps | [partition trees](runs/partition_trees.rst) |
 | Hold after the tree, estimated wires | no negative slack | slice +11.7 ps, ingress +9.8 ps | [partition trees](runs/partition_trees.rst) |
 | Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
-| Insertion delay, whole hierarchy | at most 595 ps | not measured on a built top; partitions alone 464 ps (slice) and 430 ps (ingress) | [partition trees](runs/partition_trees.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | up to 805 ps at the top's registers, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top tree](runs/top_tree.rst) run 4, [partition trees](runs/partition_trees.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | not run | |
 | Broadcast fits the top | no global-route overflow | 446 overflows at best (a miss) | [top early route](runs/top_early_route.rst), run 6 |
 | Scan chains | at most 400 flops | slice 314, ingress 355, top 78 chains with 355 at most, every chain flushed on the placed netlists | `make scan-flush-slice scan-flush-ingress scan-flush-top` |
@@ -104,8 +104,9 @@ Murphi models outside CI.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
 - The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes. The flow
   goes on to detailed routing with what 30 rounds leave, so the broadcast is not yet shown to fit.
-- Skew: both partition trees miss 100 ps (125 and 129 ps), and their insertion delays leave the top 131 ps of the
-  595 ps budget. The builder delays the free-running registers by a chain of buffers to meet the gated branches.
+- Clock tree: both partition trees miss 100 ps of skew (125 and 129 ps), and the top's registers are clocked at up to
+  805 ps against the 595 ps budget, since the top balances them to the partitions' insertion delays. The builder delays
+  the free-running registers by a chain of buffers to meet the gated branches, and the top needed 7,071 hold buffers.
 - The ingress's mutants check catches 25 of 30 since the broadcast lanes load on a head request; its survivors only
   open payload gates more often or hold a wake bit. It stands in `signoff/pending`.
 - The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only keep the root clock
