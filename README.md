@@ -28,7 +28,7 @@ No level has finished routing or passed a whole sign-off run yet.
 | Insertion delay, whole hierarchy | at most 595 ps | up to 805 ps at the top's registers, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top tree](runs/top_tree.rst) run 4, [partition trees](runs/partition_trees.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | not run | |
 | Broadcast fits the top | no global-route overflow | 446 overflows at best (a miss) | [top early route](runs/top_early_route.rst), run 6 |
-| Scan chains | at most 400 flops | slice 314, ingress 355, top 78 chains with 355 at most, every chain flushed on the placed netlists | `make scan-flush-slice scan-flush-ingress scan-flush-top` |
+| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one | `make scan-flush-top` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.5%, ingress 62.2% | `make utilization-slice utilization-ingress LAYOUT_STAGE=3_place` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
