@@ -179,7 +179,7 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -590
      - -34.8
      - 0
-     - 17,239 after the first pass
+     - 6,962, 80% through the second pass
      - -
    * - ``xbar_ingress``
      - `partition routes`_

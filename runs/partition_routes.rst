@@ -61,5 +61,7 @@ The slice's first pass of the detailed router ended with 17,239 violations after
    [INFO DRT-0199]   Number of violations = 17239.
    [INFO DRT-0267] cpu time = 03:19:08, elapsed time = 00:51:46, memory = 9520.42 (MB), peak = 10265.84 (MB)
 
-The later passes and the ingress's route were still running when this record was written, so no level has a routed
-database, GDS or DRC count yet.
+The second pass stood at 6,962 violations when 80% through, after 58 minutes. The ingress's first pass stood at
+10,759 violations when 90% through, after 82 minutes. Both were still running when this record was written, so no
+level has a routed database, GDS or DRC count yet. Four threads a level were too few for these routes: the next runs
+should give each partition eight.
