@@ -18,8 +18,10 @@ all: top-early-route pictures
 # Rebuild every level to GDS and judge it
 # The partitions go first, since the top is built on their views and its levels check reads their runs.
 signoff:
+	$(MAKE) slice-route ingress-route
 	$(MAKE) slice-final ingress-final
 	$(MAKE) slice-views ingress-views
+	$(MAKE) top-route
 	$(MAKE) top-final
 	$(SIGNOFF) signoff/xbar_slice.toml
 	$(SIGNOFF) signoff/xbar_ingress.toml

@@ -128,12 +128,14 @@ ingress-place-views: ingress-place-repair
 	$(ingress_RUN) ABSTRACT_SOURCE=3_6_place_repair_timing do-generate_abstract
 	cp $(ingress_RESULTS)/xbar_ingress.lef $(ingress_WORK)/xbar_ingress.lef
 
-# Layout pictures of the placed levels, for the run records
+# Layout pictures of the levels, for the run records, placed or with PICTURE_STAGE=6_final routed
+PICTURE_STAGE ?= 3_place
+picture_name = $(if $(filter 6_final,$(PICTURE_STAGE)),routed,placed)
 .PHONY: pictures
 pictures:
 	for level in slice:xbar_slice:800 ingress:xbar_ingress:2400 top:xbar_top:1600; do \
 	  set -- $$(echo $$level | tr : ' '); \
-	  PICTURE_ODB=$(PROJECT_ROOT)/build/$$1/results/asap7/$$2/base/3_place.odb \
-	  PICTURE_PNG=$(PROJECT_ROOT)/build/$$1/$$2_placed.png PICTURE_WIDTH=$$3 \
+	  PICTURE_ODB=$(PROJECT_ROOT)/build/$$1/results/asap7/$$2/base/$(PICTURE_STAGE).odb \
+	  PICTURE_PNG=$(PROJECT_ROOT)/build/$$1/$$2_$(picture_name).png PICTURE_WIDTH=$$3 \
 	    xvfb-run -a openroad -gui -no_init -threads 1 $(PROJECT_ROOT)/flow/common/picture.tcl; \
 	done

@@ -77,6 +77,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M8
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(FLOW_DIR)/xbar_top/fastroute.tcl
-# Go on to detailed routing with the overflow that 30 rounds leave at the slice pin rows, so that the router's own
-# markers show what is left; the early routes never cleared it (see the run records)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Go on to detailed routing with the overflow that the rounds leave at the slice pin rows, so that the router's own
+# markers show what is left; the early routes never cleared it (see the run records). Ten rounds: early run 2 left
+# 418 after ten, and more rounds on the same placement (early run 4, 22 rounds of about 4 minutes) did not decide more.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
