@@ -10,6 +10,9 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 # The platform sets this list with '=', so it is given on make's command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Stop the detailed router after this many passes, with what violations are left, for example ROUTE_PASSES=2
+ROUTE_PASSES ?=
+
 # Stages
 # level: the build folder's name; design: the top module, whose config is flow/DESIGN/config.mk
 define LEVEL
@@ -18,7 +21,7 @@ $(1)_WORK = $(PROJECT_ROOT)/build/$(1)
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(2)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(2)/base
 $(1)_RUN = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(NUM_CORES) \
-  DONT_USE_CELLS="$$(DONT_USE_CELLS)"
+  DONT_USE_CELLS="$$(DONT_USE_CELLS)" $$(if $$(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$$(ROUTE_PASSES))
 
 .PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-abstract $(1)-views $(1)-check
 

@@ -54,14 +54,81 @@ runs, which have not run yet.
 Detailed route
 ==============
 
-The slice's first pass of the detailed router ended with 17,239 violations after 52 minutes:
+The first detailed routes ran at four threads a level and were ended by the close of a working session, with the
+slice 80% through its second pass (6,962 violations) and the ingress 90% through its first. The router writes nothing
+until it ends, so nothing of them was kept.
+
+Uncapped, at seven threads
+--------------------------
+
+Both routes were started again from their global routes, at seven threads each, on the same machine as the top's
+global route (one thread). The slice's passes (``make slice-route NUM_CORES=7``):
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 17239.
-   [INFO DRT-0267] cpu time = 03:19:08, elapsed time = 00:51:46, memory = 9520.42 (MB), peak = 10265.84 (MB)
+   [INFO DRT-0267] cpu time = 03:38:44, elapsed time = 00:35:17, memory = 9286.03 (MB), peak = 10895.81 (MB)
+   [INFO DRT-0199]   Number of violations = 4665.
+   [INFO DRT-0267] cpu time = 05:19:41, elapsed time = 00:51:22, memory = 10394.32 (MB), peak = 12585.71 (MB)
+   [INFO DRT-0199]   Number of violations = 4257.
+   [INFO DRT-0267] cpu time = 04:08:12, elapsed time = 00:38:03, memory = 10083.35 (MB), peak = 12585.71 (MB)
 
-The second pass stood at 6,962 violations when 80% through, after 58 minutes. The ingress's first pass stood at
-10,759 violations when 90% through, after 82 minutes. Both were still running when this record was written, so no
-level has a routed database, GDS or DRC count yet. Four threads a level were too few for these routes: the next runs
-should give each partition eight.
+The ingress's pin access alone took 14 minutes, and its first pass ended at 21,177 violations after 67 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 01:27:20, elapsed time = 00:14:05, memory = 1013.90 (MB), peak = 1033.71 (MB)
+   [INFO DRT-0199]   Number of violations = 21177.
+   [INFO DRT-0267] cpu time = 06:52:07, elapsed time = 01:06:46, memory = 13218.70 (MB), peak = 14600.62 (MB)
+
+The third pass of the slice took off only 9% of its violations, at 38 minutes a pass, so neither route would have
+ended within a working session, and a route that is stopped leaves nothing. Both were stopped and started again with
+the router capped (``ROUTE_PASSES=2``, the flow's ``DETAILED_ROUTE_END_ITERATION``), so that each level reaches GDS
+and a whole sign-off run with the violations that are left. The router counts its passes from zero, so the cap of 2
+gave three passes.
+
+Most of the slice's violations after the second pass are end-of-line keep-outs and shorts on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0    114      0     56      0      5
+   EOL                  0    283      0    124      0     58      0     10      0
+   Metal Spacing      103    134      0    696      0     72      0     16      0
+   Recheck              1     74      0     56      0      6      0      0      0
+   Short                0    325     10    245      1     62      2     14      0
+   eolKeepOut           0   1494      0    395      0    246      0     63      0
+
+Cell density
+------------
+
+The standard-cell area in 5.4 um bins of the globally routed databases, outside the SRAMs
+(``DENSITY_ODB=.../5_1_grt.odb openroad scripts/cell_density.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bin density
+     - ``xbar_slice`` bins
+     - ``xbar_ingress`` bins
+   * - under 50%
+     - 190
+     - 62
+   * - 50 to 70%
+     - 85
+     - 97
+   * - 70 to 80%
+     - 17
+     - 65
+   * - 80 to 90%
+     - 8
+     - 147
+   * - 90 to 100%
+     - 0
+     - 16
+
+The ingress grew from 62.2% at placement to 72.7% at global route (``make utilization-ingress
+LAYOUT_STAGE=5_1_grt``), and half of its bins hold more than 70% cells, so its router works in packed rows. The tree
+left it 9,265 hold endpoints, and the flow's hold repair stopped at 32 buffers (RSZ-0064) within the setup margin. The
+slice grew from 55.5% to 57.8% and is not packed, so density does not explain its router time alone.
