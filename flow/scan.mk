@@ -5,7 +5,7 @@ SCAN_FLUSH = FLUSH_THREADS=$(FLUSH_THREADS) $(PROJECT_ROOT)/scripts/scan_flush.s
 
 .PHONY: scan-flush-slice scan-flush-ingress scan-flush-negative
 
-# Shift a pattern through every chain of the placed partitions
+# Shift a pattern through every chain of the placed partitions, or with FLUSH_STAGE=6_final the routed ones
 scan-flush-slice:
 	$(SCAN_FLUSH) slice
 

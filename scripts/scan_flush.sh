@@ -49,7 +49,7 @@ start=$SECONDS
 for tool in openroad yosys iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "missing tool $tool"
 done
-database=build/$level/results/asap7/$design/base/3_place.odb
+database=build/$level/results/asap7/$design/base/${FLUSH_STAGE:-3_place}.odb
 chain_report=build/$level/reports/asap7/$design/base/scan_chains.rpt
 liberty_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 models="scripts/scan_flush_tb.sv scripts/scan_flush_cells.v rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_64x28.sv"

@@ -103,5 +103,6 @@ foreach bit $bits {
 close $trace
 puts "Flush: traced [llength $bits] chains into $::env(FLUSH_TRACE)"
 
-write_verilog $::env(FLUSH_NETLIST)
+# Leave the physical cells out of the netlist, since a routed level has fill and decap
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLUSH_NETLIST)
 puts "Flush: wrote $::env(FLUSH_NETLIST)"

@@ -61,7 +61,7 @@ if {[info exists ::sram_clocks] && [llength $::sram_clocks] > 0} {
     lassign [[$sram findITerm clk] getAvgXY] found x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set stage 0} {$stage < $count} {incr stage} {
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pin -buffer_name sram_clock_delay -net_name sram_clock_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pin -buffer_name sram_clock_delay -net_name sram_clock_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     puts "post_cts: $name clock at [format %.0f [expr {$sram_arrival * 1e12}]] ps against a mean of [format %.0f [expr {$mean * 1e12}]] ps, $count buffers ahead"
   }

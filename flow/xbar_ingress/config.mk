@@ -59,3 +59,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # Repair the worst fifth of the failing endpoints by TNS, since a full TNS pass spun for 20 minutes at -24 ps
 export TNS_END_PERCENT = 20
+
+# Final report
+# Cells that share a net's name get a suffix, since a Verilog netlist cannot declare both
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/pre_final.tcl

@@ -70,3 +70,7 @@ export TNS_END_PERCENT = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report
+# Cells that share a net's name get a suffix, since a Verilog netlist cannot declare both
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/pre_final.tcl
