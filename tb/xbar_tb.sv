@@ -25,8 +25,8 @@ module xbar_tb;
   real clk_low_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   longint cycle = 0;
   string test_name;
 
@@ -46,6 +46,18 @@ module xbar_tb;
     clk_high_ns = $floor(ns * 500.0) / 1000.0;
     clk_low_ns = ns - clk_high_ns;
   endfunction
+
+  // Drop both resets before the first edges, so that the synchronizers see a falling edge from any initial state
+  // The design's assertions are held off for the first 16 edges, because the registered resets inside the partitions
+  // carry their random power-up values for a few edges in a gate-level run.
+  initial begin
+    $assertoff;
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (16) @(negedge clk);
+    $asserton;
+  end
 
   // Start pclk at an odd offset so that its edges drift across clk
   initial begin
@@ -1687,7 +1699,9 @@ module xbar_tb;
     read_counters();
 
     // Shift random data with traffic stopped
+    // The design's assertions stay off until the reset has reached every register, since the shifted state is arbitrary.
     ignore_outputs = 1'b1;
+    $assertoff;
     scan_en = 1'b1;
     for (int i = 0; i < 200; i++) begin
       for (int word = 0; word < SCAN_CHAINS; word += 32) begin
@@ -1706,6 +1720,7 @@ module xbar_tb;
     cycles(2);
     ignore_outputs = 1'b0;
     cycles(18);
+    $asserton;
     @(negedge pclk);
     presetn = 1'b1;
     cycles(4);
