@@ -226,6 +226,33 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - ``xbar_slice``
+     - `partition routes`_, capped
+     - GDS, whole sign-off
+     - -93.7
+     - -6,026
+     - -30.7 (FF)
+     - 0
+     - 4,047
+     - 3,061
+   * - ``xbar_ingress``
+     - `partition routes`_, capped
+     - GDS, whole sign-off
+     - -70.4
+     - -2,856
+     - -15.1 (FF)
+     - 0
+     - 2,719 (router)
+     - 7,671
+   * - ``xbar_top``
+     - `top tree`_ 4, global route
+     - stopped in global route
+     - -
+     - -
+     - -
+     - 891
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

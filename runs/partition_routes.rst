@@ -132,3 +132,72 @@ The ingress grew from 62.2% at placement to 72.7% at global route (``make utiliz
 LAYOUT_STAGE=5_1_grt``), and half of its bins hold more than 70% cells, so its router works in packed rows. The tree
 left it 9,265 hold endpoints, and the flow's hold repair stopped at 32 buffers (RSZ-0064) within the setup margin. The
 slice grew from 55.5% to 57.8% and is not packed, so density does not explain its router time alone.
+
+Capped routes and whole sign-off runs
+=====================================
+
+Both partitions were routed again from their global routes with ``ROUTE_PASSES=2`` (the slice at seven threads, the
+ingress at eight), finished to GDS with ``make slice-final ingress-final``, given their final views (``make
+slice-views ingress-views``), and run whole through ``signoff run ... --record``.
+
+.. code-block:: text
+
+   xbar_slice    [INFO DRT-0199]   Number of violations = 4257.    (third pass, 32 minutes)
+   xbar_ingress  [INFO DRT-0199]   Number of violations = 2719.    (third pass, after 21,177 and 3,269)
+
+The first sign-off read of the slice stopped on its netlist, since the tree's SRAM delay buffers and their nets shared
+names (``Cannot add cell `\sram_clock_delay8729' because a signal with the same name was already created``). The
+final-report hook now renames such cells, and the tree step names those nets ``sram_clock_net``. The first gate-level
+runs failed every test at the first edge (``ingress_port.sv:203``), because the partitions' registered resets held
+random power-up values; the bench now starts both resets with a falling edge and holds the design's assertions off
+until the reset has reached every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Sign-off figure
+     - ``xbar_slice``
+     - ``xbar_ingress``
+   * - Setup, func, SS
+     - -93.7 ps, 396 of 6,926 endpoints
+     - -70.4 ps, 161 of 23,734 endpoints
+   * - Hold, SS / FF
+     - -7.7 ps / -30.7 ps
+     - TT -1.0 ps / FF -15.1 ps
+   * - Slew at SS
+     - 58 pins over 0.32 ns, worst 0.364 ns
+     - pass
+   * - Router markers
+     - 4,047 by sign-off's checker (4,257 left by the router); 1,374 end-of-line keep-outs on M2
+     - 2,719 left by the router
+   * - Shorts traced in the GDS
+     - 214
+     - 89
+   * - Static IR drop (limit 1%)
+     - VSS 2.21%, VDD 2.18%, at the header SRAM of bank 2
+     - see the run's report
+   * - Gate-level runs
+     - 24 of 24 pass
+     - see the run's report
+   * - Utilization, placed / final
+     - 55.5% / 57.8%
+     - 62.2% / 72.7%
+
+The slice's setup misses end at the data SRAMs' write words (``wd_in``), from the bank select, and its hold misses at
+FF are on the landing registers into those words. The SRAM views are typical only, so these paths are estimates. The
+IR drop peaks at the small header SRAMs between the data SRAMs, where the M5 straps of the macro grid are the only
+path to the M6 pins. The ingress's setup misses are in the wake logic across ports.
+
+Project checks on the routed partitions:
+
+.. code-block:: text
+
+   scan_flush: PASS xbar_slice, 9 chains, 2824 flops, 64 s            (FLUSH_STAGE=6_final make scan-flush-slice)
+   scan_flush: PASS xbar_ingress, 33 chains, 11687 flops, 126 s       (FLUSH_STAGE=6_final make scan-flush-ingress)
+   idle_power: PASS xbar_slice idle 0.5861 mW, full load 8.7510 mW, ratio 6.70%, limit 15%
+   idle_power: PASS xbar_ingress idle 2.9261 mW, full load 22.5930 mW, ratio 12.95%, limit 15%
+
+What was not run: no ECO on the routed databases (a trial of timing repair on a small routed design stopped with RSZ-0074 or
+broke unchanged nets, so the flow repairs only at global route), no route of the top, no flat timing on extracted
+parasitics, and no rebudget.

@@ -58,3 +58,27 @@ view states (397 to 462 ps for the slice), so the top's registers are clocked at
 595 ps budget for the whole hierarchy, and most of the 7,071 hold buffers make up the difference between those
 registers and the ingress outputs. The partition trees must come down toward their 295 ps budget before the top can
 meet its own.
+
+Global route of run 4
+=====================
+
+The top's global route took the tree of run 4 on the partitions' tree-stage views, with ten rounds of rip-up
+(``make top-grt NUM_CORES=1``). It ended the rounds with 891 overflows, twice the 446 of the best early route, with
+M7 the worst layer:
+
+.. code-block:: text
+
+   M2             1242528        542273           43.64%            10 /  4 / 90
+   M3             1758317        696771           39.63%             7 / 13 / 139
+   M7             1700721        263237           15.48%             1 /  5 / 245
+   Total          9710947       3071055           31.62%            35 / 32 / 891
+
+The congestion report places the worst gcells on the row at y = 155.6 um, inside the slices' north edge, where the
+broadcast lanes run along the pin row with five tracks left (``capacity:5 usage:13 overflow:8`` at x = 262 um). The
+tree's hold buffers sit in the band as well. The flow's slew repair then found 1,630 slew misses and inserted 977
+buffers in 38 minutes, and the incremental global route after it had not ended after three and a half hours, so it
+was stopped. No top database past the tree was kept.
+
+The partitions' final views have since replaced the tree-stage views, so the top's next run starts again from
+synthesis. Before it, the slice pins of each lane should be grouped on the side where its station lies, so that no
+lane runs along the pin row.

@@ -1,0 +1,19 @@
+name,figure,value
+xbar_slice,bench_accept_to_port_cycles,6
+xbar_slice,bench_credit_return_cycles,5
+xbar_slice,bench_cycles,14101
+xbar_slice,bench_flits_per_cycle,3.97
+xbar_slice,bench_idle_end_ns,2852.54
+xbar_slice,bench_idle_start_ns,125.542
+xbar_slice,cell_area_um2,3061.36
+xbar_slice,core_area_um2,16748.7
+xbar_slice,die_area_um2,17320.3
+xbar_slice,excepted_endpoints,0
+xbar_slice,exceptions,2
+xbar_slice,hold_slack_ns,-0.030711
+xbar_slice,period_ns,0.909
+xbar_slice,power_mw,49.4014
+xbar_slice,setup_slack_ns,-0.093719
+xbar_slice,synth_cells,12806
+xbar_slice,timed_endpoints,14440
+xbar_slice,wire_length_um,357031
