@@ -164,7 +164,7 @@ until the reset has reached every register.
      - -70.4 ps, 161 of 23,734 endpoints
    * - Hold, SS / FF
      - -7.7 ps / -30.7 ps
-     - TT -1.0 ps / FF -15.1 ps
+     - TT -1.0 ps / FF -15.1 ps; scan_out[8] output setup -23.3 ps
    * - Slew at SS
      - 58 pins over 0.32 ns, worst 0.364 ns
      - pass
@@ -174,12 +174,15 @@ until the reset has reached every register.
    * - Shorts traced in the GDS
      - 214
      - 89
+   * - DRC markers in the windows drawn
+     - M4.S.2 78, M4.AUX.3 30, M4.S.1 22, V4.S.1-2-3 21, M5.S.2 12
+     - M4.AUX.3 38, M4.S.1 34, M4.S.2 24, V4.S.1-2-3 6
    * - Static IR drop (limit 1%)
      - VSS 2.21%, VDD 2.18%, at the header SRAM of bank 2
-     - see the run's report
+     - pass
    * - Gate-level runs
      - 24 of 24 pass
-     - see the run's report
+     - 24 of 24 pass
    * - Utilization, placed / final
      - 55.5% / 57.8%
      - 62.2% / 72.7%
