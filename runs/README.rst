@@ -242,7 +242,7 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -2,856
      - -15.1 (FF)
      - 0
-     - 2,719 (router)
+     - 1,894
      - 7,671
    * - ``xbar_top``
      - `top tree`_ 4, global route

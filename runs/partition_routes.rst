@@ -170,7 +170,7 @@ until the reset has reached every register.
      - pass
    * - Router markers
      - 4,047 by sign-off's checker (4,257 left by the router); 1,374 end-of-line keep-outs on M2
-     - 2,719 left by the router
+     - 1,894 by sign-off's checker (2,719 left by the router)
    * - Shorts traced in the GDS
      - 214
      - 89
@@ -179,10 +179,16 @@ until the reset has reached every register.
      - M4.AUX.3 38, M4.S.1 34, M4.S.2 24, V4.S.1-2-3 6
    * - Static IR drop (limit 1%)
      - VSS 2.21%, VDD 2.18%, at the header SRAM of bank 2
-     - pass
+     - 0.31%
+   * - Power (typical corner)
+     - 49.4 mW, 40.6 mW of it the SRAMs' stated power
+     - 22.5 mW
    * - Gate-level runs
      - 24 of 24 pass
      - 24 of 24 pass
+   * - Clocks
+     - pass
+     - port register skew 47.0 ps (limit 45.5 ps, 52 registers), clock slew 68.9 ps at TT (limit 60 ps, 3 pins)
    * - Utilization, placed / final
      - 55.5% / 57.8%
      - 62.2% / 72.7%

@@ -1,4 +1,22 @@
 name,figure,value
+xbar_ingress,bench_accept_to_port_cycles,6
+xbar_ingress,bench_credit_return_cycles,5
+xbar_ingress,bench_cycles,14101
+xbar_ingress,bench_flits_per_cycle,3.97
+xbar_ingress,bench_idle_end_ns,2852.54
+xbar_ingress,bench_idle_start_ns,125.542
+xbar_ingress,cell_area_um2,7643.56
+xbar_ingress,core_area_um2,10545.4
+xbar_ingress,die_area_um2,11734.2
+xbar_ingress,excepted_endpoints,0
+xbar_ingress,exceptions,2
+xbar_ingress,hold_slack_ns,-0.015135
+xbar_ingress,period_ns,0.909
+xbar_ingress,power_mw,22.5314
+xbar_ingress,setup_slack_ns,-0.070432
+xbar_ingress,synth_cells,32895
+xbar_ingress,timed_endpoints,52166
+xbar_ingress,wire_length_um,268648
 xbar_slice,bench_accept_to_port_cycles,6
 xbar_slice,bench_credit_return_cycles,5
 xbar_slice,bench_cycles,14101

@@ -28,7 +28,7 @@ fails them on the violations that the unfinished routes leave and on timing; the
 | Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
 | Insertion delay, whole hierarchy | at most 595 ps | up to 805 ps at the top's registers, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top tree](runs/top_tree.rst) run 4, [partition trees](runs/partition_trees.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -93.7 ps (func, SS), hold -7.7 ps (SS) and -30.7 ps (FF); ingress: setup -70.4 ps, hold -1.0 ps (TT) and -15.1 ps (FF); top not routed (misses) | whole `signoff run` of each partition, [partition routes](runs/partition_routes.rst) |
-| Routing and layout rules | no marker | slice 4,257 router markers and 214 shorts, ingress 2,719 and 89, after three capped passes (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst) |
+| Routing and layout rules | no marker | slice 4,047 router markers and 214 shorts, ingress 1,894 and 89, after three capped passes (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst) |
 | Broadcast fits the top | no global-route overflow | 446 overflows at best (a miss) | [top early route](runs/top_early_route.rst), run 6 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one; the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
@@ -36,7 +36,7 @@ fails them on the violations that the unfinished routes leave and on timing; the
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed, extracted: slice 6.70%, ingress 12.95%; top not run | `make idle-power-slice idle-power-ingress` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | slice VSS 2.21% and VDD 2.18% (a miss), ingress within its 1%; top not run, so no sum | whole `signoff run` of each partition |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | slice VSS 2.21% and VDD 2.18% (a miss), ingress 0.31%; top not run, so no sum | whole `signoff run` of each partition |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
@@ -116,9 +116,10 @@ Murphi models outside CI.
   `signoff/pending`.
 - Routing: the detailed router needed 35 to 67 minutes a pass at seven or eight threads, and an uncapped route could
   not end within a working session, so both partitions were routed with three capped passes (`ROUTE_PASSES=2`). The
-  slice keeps 4,257 router markers, the ingress 2,719, and sign-off traces 214 and 89 shorts in their GDS. The
+  slice keeps 4,047 markers by sign-off's checker, the ingress 1,894, and sign-off traces 214 and 89 shorts in their GDS. The
   ingress packs to 72.7% by global route (half of its 5.4 um bins over 70% cells), so its strip needs more height.
-- Timing after routing misses at both partitions (see the table). The flow repairs only at global route; a repair on
+- Timing after routing misses at both partitions (see the table), and the ingress misses the port register skew
+  (47.0 ps against 45.5 ps) and clock slew at TT (68.9 ps against 60 ps). The flow repairs only at global route; a repair on
   the routed database is not in the flow yet.
 - The slice's static IR drop is 2.2% against its 1%, at the header SRAMs between the data SRAMs.
 - The top has not been routed: its last global route left 891 overflows, and its incremental route after slew repair
