@@ -104,8 +104,8 @@ Murphi models outside CI.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes. The flow
-  goes on to detailed routing with what 30 rounds leave, so the broadcast is not yet shown to fit.
+- The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes, and 891
+  after ten rounds on the tree of top tree run 4, so the broadcast is not yet shown to fit.
 - Clock tree: both partition trees miss 100 ps of skew (125 and 129 ps), and the top's registers are clocked at up to
   805 ps against the 595 ps budget, since the top balances them to the partitions' insertion delays. The builder delays
   the free-running registers by a chain of buffers to meet the gated branches, and the top needed 7,071 hold buffers.
