@@ -17,11 +17,12 @@ all: top-early-route pictures
 
 # Rebuild every level to GDS and judge it
 # The partitions go first, since the top is built on their views and its levels check reads their runs.
+# The detailed routes are capped as in the run records: three passes at the partitions and two at the top.
 signoff:
-	$(MAKE) slice-route ingress-route
+	$(MAKE) slice-route ingress-route ROUTE_PASSES=2
 	$(MAKE) slice-final ingress-final
 	$(MAKE) slice-views ingress-views
-	$(MAKE) top-route
+	$(MAKE) top-route ROUTE_PASSES=1
 	$(MAKE) top-final
 	$(SIGNOFF) signoff/xbar_slice.toml
 	$(SIGNOFF) signoff/xbar_ingress.toml

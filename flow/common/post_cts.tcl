@@ -68,6 +68,24 @@ if {[info exists ::sram_clocks] && [llength $::sram_clocks] > 0} {
   estimate_parasitics -placement
 }
 
+# Keep port nets that meet a partition pin as plain wires
+# At the top, hold repair buffered the slices' L2 outputs at FF, where they stood within the 10 ps margin, and with no
+# rows beside the slices it placed those buffers in the band, 160 um up the channels.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getBTerms]] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
+      break
+    }
+  }
+}
+puts "post_cts: $kept port nets to partition pins kept unbuffered"
+
 # Repair setup, then hold
 # Bound the setup passes, since a pass that finds nothing left to gain can spin on the same endpoints for 20 minutes.
 repair_timing_helper -setup -max_passes 300

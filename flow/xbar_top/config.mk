@@ -81,6 +81,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/xbar_top/fastroute.tcl
 # markers show what is left; the early routes never cleared it (see the run records). Ten rounds: early run 2 left
 # 418 after ten, and more rounds on the same placement (early run 4, 22 rounds of about 4 minutes) did not decide more.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair slews before the route (pre_grt.tcl), since the incremental route after the flow's own repair ignores the
+# arguments above and did not end
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/xbar_top/pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 # Cells that share a net's name get a suffix, since a Verilog netlist cannot declare both

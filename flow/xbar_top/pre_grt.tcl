@@ -1,0 +1,36 @@
+# Top slew repair ahead of global route
+
+# Repair slew and load with a margin on placement wires, before the route is built
+# The flow's repair after global route reroutes every changed net without the congestion settings, which had not
+# ended after three and a half hours, so that repair is skipped. The broadcast nets grew by their detours between the
+# placement estimate and the global route, and a margin of 20% covers that growth here instead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+
+# Keep the main route, and skip the flow's incremental routes, which have nothing to reroute here
+# With the repair after global route skipped and no power recovery, the stage still calls an incremental route pair.
+# Without arguments that pair stopped the stage at GRT-0116, and with -allow_congestion it dropped the main route's
+# result, so that the next parasitics estimate stopped at EST-0005. The database is also written once the main
+# route ends, so that a later step of this stage cannot lose it.
+if {[info commands ::xbar_stock_global_route] eq ""} {
+  rename ::global_route ::xbar_stock_global_route
+  proc ::global_route {args} {
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    set recover [expr {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne "" && $::env(RECOVER_POWER) != 0}]
+    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$recover} {
+      puts "pre_grt: incremental route skipped, nothing changed since the main route"
+      return
+    }
+    uplevel 1 [list ::xbar_stock_global_route {*}$args]
+    if {!$incremental} {
+      orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+      orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+    }
+  }
+}
