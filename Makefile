@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/scan.mk
 include flow/flat.mk

@@ -1,0 +1,270 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Rename cells that share a net's name, as the final stage does, since the SPEF reader takes that net's nodes for pins
+source [file join [file dirname [info script]] pre_final.tcl]
+
+set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set repaired_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set step_start [clock seconds]
+
+proc progress { message } {
+  set now [clock seconds]
+  puts "eco: $message ([expr {$now - $::step_start}] s)"
+  set ::step_start $now
+}
+
+proc read_routed { spef } {
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc report_slack { label } {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "eco: %s %s setup %.1f ps (tns %.1f ps), hold %.1f ps (tns %.1f ps)" $label $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  puts "eco: $label [sta::max_slew_violation_count] pins over their slew limit"
+}
+
+proc count_markers { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 930 "eco: no router report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# List each net's pins with the identity, master, place and orientation of their cells
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [$inst getId] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc port_shapes { block } {
+  set shapes [list [[$block getDieArea] ll] [[$block getDieArea] ur]]
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Extract the routed design in a session of its own
+# Extraction reorders the wires, and the detailed router then reads pins on untouched nets as open (DRT-0206).
+if { [env_var_equals ECO_STEP extract] } {
+  extract $routed_spef
+  progress "extracted"
+  exit
+}
+
+# Measure the routed design
+read_routed $routed_spef
+report_slack "routed"
+set markers_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: routed $markers_before router violations"
+progress "timed"
+
+# Note every cell, net and port before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [net_pins $block]
+set ports_before [port_shapes $block]
+
+# Mark the clock tree, whose cells keep their place even when resized
+set clock_cells [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+puts "eco: [dict size $clock_cells] clock tree cells held in place"
+
+remove_fillers
+
+# Estimate changed nets from the placement and keep the extracted wires for the rest
+# repair_timing switches a routed design to routed parasitics, whose buffering then reads the router's guides
+# and stops with RSZ-0074. The placement source is kept by hiding the routes from it during the repair.
+estimate_parasitics -placement
+read_routed $routed_spef
+rename design_is_routed design_is_routed_saved
+proc design_is_routed { args } {
+  return 0
+}
+
+# Repair slew, then setup, then hold
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+progress "slew repaired"
+# Pin swaps are left out, since one re-estimated both nets from the placement and took the worst path from
+# -22 to -42 ps, which the later passes never recovered. The iteration cap bounds the passes on the TNS tail.
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+  -skip_pin_swap -verbose
+progress "setup repaired"
+# Cap the hold passes too, since hold into the SRAMs' write words gained little after the first few hundred
+# buffers and every buffer adds nets to the detailed route.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
+  -max_buffer_percent 10 -verbose
+progress "hold repaired"
+
+# Repair slew again on the drivers that the hold buffers load
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+progress "slew repaired after hold"
+
+rename design_is_routed {}
+rename design_is_routed_saved design_is_routed
+report_slack "estimated"
+
+# Legalize only the new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  set name [$inst getName]
+  set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+  if { $unchanged || [dict exists $clock_cells $name] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "legalized with [llength $held] cells held"
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+dict for {name pins} [net_pins $block] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $name
+}
+puts "eco: [llength $touched] nets to route again"
+
+# Route the changed nets globally
+# The global router tracks changes only from -start_incremental on, and the repair can't run under it, since it
+# stops with GRT-0703 where the resizer merges nets. Each changed net is reconnected once tracked, so it is routed.
+global_route -start_incremental
+foreach name $touched {
+  set net [$block findNet $name]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    $term disconnect
+    $term connect $net
+    break
+  }
+}
+global_route -end_incremental
+progress "global route"
+
+# Route in detail with a fixed pass count
+# A pin that loses its access points next to a new cell stops the router with DRT-1231, on a net that was not
+# touched. That net loses its wires too, and the router starts again.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set route [list detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1]
+  if { ![catch { tee -file $route_log $route } message] } {
+    break
+  }
+  set stream [open $route_log]
+  set found [regexp {Pin (\S+) does not have access point} [read $stream] -> pin_name]
+  close $stream
+  if { $attempt >= 3 || !$found } {
+    utl::error FLW 931 "eco: detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    utl::error FLW 932 "eco: no net on $pin_name"
+  }
+  set net [$iterm getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched [$net getName]
+  puts "eco: $pin_name lost its access, so [$net getName] is routed again"
+}
+set markers_after [count_markers $drc_report]
+progress "detailed route"
+
+# Check that every changed net has wires again
+foreach name $touched {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getTermCount] > 1 && [$net getWire] eq "NULL" } {
+    utl::error FLW 934 "eco: $name has no wires after the detailed route"
+  }
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Hold the ports and outline to the abstract
+if { [port_shapes $block] ne $ports_before } {
+  utl::error FLW 933 "eco: the ports or outline changed"
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Measure the repaired design
+extract $repaired_spef
+read_routed $repaired_spef
+report_slack "repaired"
+puts "eco: router violations $markers_before before, $markers_after after"
+progress "extracted and timed"

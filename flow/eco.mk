@@ -1,0 +1,27 @@
+# Timing ECO between route and final
+
+# Last pass of the ECO's detailed router, counted from 0
+# Passes 0 to 2 route only the nets without wires, but each still visits the whole partition: on the slice,
+# pin access took 4 minutes and pass 0 over 35.
+ECO_ROUTE_PASSES ?= 0
+# Repair slew to this percentage under the Liberty limit
+ECO_SLEW_MARGIN ?= 10
+# Iteration caps of setup and hold repair
+ECO_SETUP_ITERATIONS ?= 250
+ECO_HOLD_ITERATIONS ?= 400
+
+# Repair the routed level and hand the result to the final stage as 5_route.odb
+# The router's own database (5_3_fillcell.odb) stays, so that every run of the ECO starts from it.
+define ECO
+.PHONY: $(1)-eco
+$(1)-eco:
+	rm -f $$($(1)_RESULTS)/5_4_eco.odb
+	$$($(1)_RUN) ECO_STEP=extract RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$$($(1)_RUN) ECO_STEP=repair ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
+endef
+
+$(eval $(call ECO,slice))
+$(eval $(call ECO,ingress))
