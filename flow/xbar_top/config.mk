@@ -85,6 +85,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # arguments above and did not end
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/xbar_top/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# Skip the stage's antenna step, which found no violation at the top and after which the parasitics estimate stopped
+# at EST-0005; the route stage repairs antennas after detailed routing
+export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 # Cells that share a net's name get a suffix, since a Verilog netlist cannot declare both

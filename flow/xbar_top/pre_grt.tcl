@@ -13,11 +13,10 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 
-# Keep the main route, and skip the flow's incremental routes, which have nothing to reroute here
-# With the repair after global route skipped and no power recovery, the stage still calls an incremental route pair.
-# Without arguments that pair stopped the stage at GRT-0116, and with -allow_congestion it dropped the main route's
-# result, so that the next parasitics estimate stopped at EST-0005. The database is also written once the main
-# route ends, so that a later step of this stage cannot lose it.
+# Skip the flow's incremental routes, and write the database as soon as the main route ends
+# With the repair after global route skipped and no power recovery, the stage still calls an incremental route pair,
+# which has nothing to reroute. Without arguments that pair stopped the stage at GRT-0116. After the antenna step,
+# which found no violation, the stage's parasitics estimate stopped at EST-0005, so the database is kept from before.
 if {[info commands ::xbar_stock_global_route] eq ""} {
   rename ::global_route ::xbar_stock_global_route
   proc ::global_route {args} {

@@ -1,0 +1,108 @@
+=========
+Top route
+=========
+
+The top was built again from synthesis on the partitions' final views (``make top-cts``), since their abstracts had
+changed since the tree-stage views of `top tree <top_tree.rst>`_. These runs take it to global and detailed routing.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 12 12 26
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Overflow
+     - Outcome
+   * - 5
+     - final partition views, slew repair with a 20% margin ahead of global route (``pre_grt.tcl``) and the flow's
+       repair after it skipped
+     - 8,524
+     - 1,305
+     - the stage stopped at GRT-0116 in the flow's incremental route after its power recovery step
+   * - 6
+     - port nets that meet a partition pin kept unbuffered, ``-delay_buffer_derate 0.9`` tried in the tree (it
+       changed nothing and was dropped), and the incremental routes given ``-allow_congestion``
+     - 8,197
+     - 364
+     - the stage stopped at EST-0005 in its parasitics estimate after the antenna step
+   * - 7
+     - as run 6, with the stage's incremental routes skipped and the database written as soon as the main route
+       ends
+     - 8,197
+     - 364
+     - the stage stopped at EST-0005 again, after the antenna step, and detailed routing started from the database
+       written before it
+
+Hold at the stations
+====================
+
+Hold repair after the tree found 2,283 endpoints, all but a few at the stations' data inputs, with the worst at FF:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2283 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -82.253 | -61901.199 | u_bcast_station.out_flit[455]$_DFF_P_/D
+
+The tree builder balances the top's registers against each partition's clock pin plus the insertion delay that its
+view states (315 to 452 ps for the ingress and 325 to 470 ps for the slice at SS). To reach that it put a chain of 20
+delay buffers, 477 ps at SS, ahead of the stations' lane gates, so that a station register is clocked at about 765 ps
+at SS. The ingress output that feeds it leaves its pin at 734 ps (clock pin at 274 ps, then 461 ps inside the
+ingress), and 5% OCV on the two unshared clock paths of about 750 ps each then takes the rest of the margin. The
+stations' outputs to the slices, by contrast, had 162 ps of hold at SS and 54 ps at FF before repair.
+
+The clock pins of the partitions and the stations' own gated branch are therefore out of step by about the spread of
+the partitions' insertion delays. A station clocked 30 ps earlier at FF would halve the repair, but the tree builder's
+``-delay_buffer_derate 0.9`` changed nothing in run 6 (142 delay buffers and the same -82.253 ps before repair), and
+the cluster inputs have only 38 ps of hold at FF to give. The partitions' own trees, at 125 to 145 ps of internal
+spread, are the cause, and their budget of 295 ps is still open.
+
+L2 outputs detoured through the band
+====================================
+
+Run 5's global route overflowed on 519 gcell edges along the south edge, under the slices:
+
+.. code-block:: text
+
+   net out3_flit[122]:
+     hold20835 BUFx2_ASAP7_75t_R Y 446742 160920
+     port out3_flit[122] 446352 0
+   net net20470:
+     hold24340 BUFx2_ASAP7_75t_R A 445014 160920
+     u_slice3 xbar_slice out_flit[15] 399600 1080
+
+The slices' L2 outputs came within the flow's 10 ps hold margin at FF against the mean clock arrival (between -7.5 and
++6 ps on the buffered database of run 5), so hold repair buffered them. No rows lie beside the slices, and the buffers landed in the band, 160 um up
+the channels, so that each output ran up a channel and back down to its port. The tree step now marks every port net
+that meets a partition pin as dont_touch, and such a port stays a plain wire. The outputs' hold at FF is then left to
+sign-off, with the few ps that the tree gives.
+
+Run 6 left 364 overflows, against 1,305 in run 5, none at the south edge:
+
+.. code-block:: text
+
+   M3             1714637        648576           37.83%             3 / 12 / 83
+   M4             1110538        493811           44.47%             6 /  2 / 63
+   M7             1688725        194540           11.52%             1 /  4 / 46
+   Total          9546267       2835618           29.70%            28 / 28 / 364
+
+All but 18 of them lie within 2 um of the slices' north edge, and most at the corners beside the channels: slice 0's
+north-east corner (x = 139 um) and slice 1's north-west corner (x = 152 um), and the mouths of the other two channels
+(x = 260 and 380 um). There the broadcast wires that drop to the outermost slice pins meet the M8 and M7 wires that
+run over the slice's top rows, with three to five tracks left in a gcell.
+
+Global route stage
+==================
+
+The flow's repair after global route reroutes every changed net with 50 rounds of rip-up and without
+``-allow_congestion``, since the stage passes its route arguments only to the main route. On the tree of top tree
+run 4 that incremental route had not ended after three and a half hours. The top therefore repairs slews with a 20%
+margin on placement wires just before the route (``flow/xbar_top/pre_grt.tcl``: 643 slew violations, 148 buffers and
+105 resized cells in run 7) and skips the repair after it. The stage then stopped twice after the main route had
+ended: at GRT-0116 in an incremental route pair with nothing to reroute (run 5), and at EST-0005 in the parasitics
+estimate that follows the antenna step, which had found no violation (runs 6 and 7). The hook now skips the
+incremental pair and writes the database as soon as the main route ends, and the top's settings skip the stage's
+antenna step. That last setting was added after run 7 and has not been run yet.

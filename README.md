@@ -26,10 +26,10 @@ fails them on the violations that the unfinished routes leave and on timing; the
 | Setup after the tree, SS, estimated wires | no negative slack | slice -0.33 ps, ingress -3.0 ps | [partition trees](runs/partition_trees.rst) |
 | Hold after the tree, estimated wires | no negative slack | slice +11.7 ps, ingress +9.8 ps | [partition trees](runs/partition_trees.rst) |
 | Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
-| Insertion delay, whole hierarchy | at most 595 ps | up to 805 ps at the top's registers, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top tree](runs/top_tree.rst) run 4, [partition trees](runs/partition_trees.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | about 765 ps at the top's stations at SS, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top route](runs/top_route.rst), [partition trees](runs/partition_trees.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -93.7 ps (func, SS), hold -7.7 ps (SS) and -30.7 ps (FF); ingress: setup -70.4 ps, hold -1.0 ps (TT) and -15.1 ps (FF); top not routed (misses) | whole `signoff run` of each partition, [partition routes](runs/partition_routes.rst) |
 | Routing and layout rules | no marker | slice 4,047 router markers and 214 shorts, ingress 1,894 and 89, after three capped passes (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst) |
-| Broadcast fits the top | no global-route overflow | 446 overflows at best (a miss) | [top early route](runs/top_early_route.rst), run 6 |
+| Broadcast fits the top | no global-route overflow | 364 overflows on the final views, 446 at best in the early routes (a miss) | [top route](runs/top_route.rst) run 7, [top early route](runs/top_early_route.rst) run 6 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one; the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.5%, ingress 62.2%; routed: slice 57.8%, ingress 72.7% | `make utilization-slice utilization-ingress` |
@@ -104,11 +104,11 @@ Murphi models outside CI.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes, and 891
-  after ten rounds on the tree of top tree run 4, so the broadcast is not yet shown to fit.
-- Clock tree: both partition trees miss 100 ps of skew (125 and 129 ps), and the top's registers are clocked at up to
-  805 ps against the 595 ps budget, since the top balances them to the partitions' insertion delays. The builder delays
-  the free-running registers by a chain of buffers to meet the gated branches, and the top needed 7,071 hold buffers.
+- The top's global route overflows at the slice pin rows: 446 gcell edges at best over eight early routes, and 364 on
+  the final views (top route run 7), so the broadcast is not yet shown to fit.
+- Clock tree: both partition trees miss 100 ps of skew (125 and 129 ps), and the top's stations are clocked at about
+  765 ps at SS against the 595 ps budget, since the top balances them to the partitions' insertion delays through a
+  chain of 20 delay buffers (477 ps).
 - The ingress's mutants check catches 25 of 30 since the broadcast lanes load on a head request; its survivors only
   open payload gates more often or hold a wake bit. It stands in `signoff/pending`.
 - The slice's mutants check catches 25 of 30 over all modules (26 needed); the survivors only keep the root clock
@@ -122,7 +122,13 @@ Murphi models outside CI.
   (47.0 ps against 45.5 ps) and clock slew at TT (68.9 ps against 60 ps). The flow repairs only at global route; a repair on
   the routed database is not in the flow yet.
 - The slice's static IR drop is 2.2% against its 1%, at the header SRAMs between the data SRAMs.
-- The top has not been routed: its last global route left 891 overflows, and its incremental route after slew repair
-  did not end in three and a half hours. It starts again from synthesis on the partitions' final views. There is no
-  flat timing on extracted parasitics, no rebudget, no IR sum and no idle power of the top yet.
+- The top was built on the partitions' final views, and its global route left 364 overflows, all but 18 of them at
+  the slices' north edges next to the channels ([top route](runs/top_route.rst), run 7). Its detailed route was
+  capped at two passes (`ROUTE_PASSES=1`), and the first pass left 28,146 router violations.
+- The top's stations need 8,197 hold buffers from the ingress, since the tree builder clocks them about 100 ps after
+  the partitions' own registers to meet the insertion delays in the partitions' views. The builder's
+  `-delay_buffer_derate` changed nothing. The partition trees' internal spread (125 to 145 ps) is the cause.
+- The partitions' timing ECO stage (`make slice-eco`) repairs setup and hold on the routed database, but its one capped
+  detailed-route pass on the slice tripled the router's violations and left a changed net unrouted, so it is not part
+  of `make signoff` ([partition ECO](runs/partition_eco.rst)).
 - The slice still has its first outline; the outline for 52% is in the RTL freeze table above.
