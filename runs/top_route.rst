@@ -35,7 +35,7 @@ Runs
      - 8,197
      - 364
      - the stage stopped at EST-0005 again, after the antenna step, and detailed routing started from the database
-       written before it
+       written before it. Two capped passes left 8,594 router violations
 
 Hold at the stations
 ====================
@@ -106,3 +106,31 @@ ended: at GRT-0116 in an incremental route pair with nothing to reroute (run 5),
 estimate that follows the antenna step, which had found no violation (runs 6 and 7). The hook now skips the
 incremental pair and writes the database as soon as the main route ends, and the top's settings skip the stage's
 antenna step. That last setting was added after run 7 and has not been run yet.
+
+Detailed route of run 7
+=======================
+
+The top was routed with two capped passes (``make top-route ROUTE_PASSES=1``) at ten threads, in 1 hour 49 minutes
+with a peak of 19 GB. The first pass took 47 minutes and left 28,146 violations, the second 62 minutes and left
+8,594:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7     V7     M8
+   Metal Spacing        0    182      0    983      0    207      0     50      0     19      0      6      0    308
+   Min Step             0      0      0      0      0      0      0      0      0      0      0      0      0    612
+   Short                0    409     56    480      5    301      8     54      2     24      0      5      0    667
+   eolKeepOut           0    609      0    907      0   1027      0    223      0     55      0     15      0      0
+
+By place, 7,878 of the violations lie in the band, where the stations, their 8,197 hold buffers and the broadcast
+trunks are wired, 415 at the slices' north edges, 231 over the slices and 70 over the strip. Of the 1,587 on M8 (min
+step, shorts and spacing), 893 lie within 3 um of an M8 supply strap, which covers 1.6 um in every 25 um. Both are
+left for the next runs. Antenna repair after routing found no violation. The final stage then wrote the GDS, the
+netlist and the SPEF.
+
+.. image:: img/xbar_top_routed_band.png
+   :width: 600
+
+The window above spans x = 100 to 200 um from y = 140 um to the north edge: the ingress strip, the band filled by the
+stations and their hold buffers, and the channel between slices 0 and 1. At the full die width
+(``img/xbar_top_routed.png``) the band's cells are under a pixel and are not drawn.

@@ -91,4 +91,4 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 # Cells that share a net's name get a suffix, since a Verilog netlist cannot declare both
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/pre_final.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/xbar_top/pre_final.tcl

@@ -12,7 +12,8 @@ stations and an APB register block on its own 100 MHz clock.
 The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
 floorplan. Both partitions are routed with a capped detailed router, streamed, and run whole through `signoff`, which
 fails them on the violations that the unfinished routes leave and on timing; their misses are listed in
-`signoff/pending` and under Open. The top has not been routed.
+`signoff/pending` and under Open. The top is built on the partitions' final views and routed with two capped passes
+of the detailed router, which left 8,594 violations ([top route](runs/top_route.rst)).
 
 ## Targets
 
