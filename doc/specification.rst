@@ -732,8 +732,11 @@ minimum of 0, and those that come from a top register a minimum of 20 ps (clock 
 shift mode the scan ports of both partitions get 4.3 ns of the 10 ns period, which is the top's 40% and up to 540 um
 of flight.
 
-These are first budgets. Flat timing with extracted parasitics across both levels follows the first complete top, and
-the partitions are rebudgeted once from it. The budgets before and after are recorded with that run.
+These are first budgets. Flat timing with extracted parasitics across both routed levels has been run once (the top
+route record, run 7), and it misses setup by up to 876 ps at SS on the broadcast into the slices. That figure comes
+from routed broadcast wires that no repair followed, not from a flight that the top can reach, so the partitions
+have not been rebudgeted from it yet. The rebudget follows the first flat run on a repaired top, and the budgets
+before and after are recorded with that run.
 
 Cell counts
 ===========

@@ -134,3 +134,39 @@ netlist and the SPEF.
 The window above spans x = 100 to 200 um from y = 140 um to the north edge: the ingress strip, the band filled by the
 stations and their hold buffers, and the channel between slices 0 and 1. At the full die width
 (``img/xbar_top_routed.png``) the band's cells are under a pixel and are not drawn.
+
+Flat timing on the routed levels
+================================
+
+``make flat-timing FLAT_STAGE=final`` timed the top with both partitions flat, from each level's final netlist and
+its extracted SPEF (the slice's for every copy), in 990 s. Every session failed:
+
+.. code-block:: text
+
+   func     slow   setup  wns     -875.7 ps  tns    -806887.6 ps  FAIL
+   func     slow   hold   wns      -47.9 ps  tns      -1835.5 ps  FAIL
+   func     fast   setup  wns     -420.9 ps  tns     -22164.9 ps  FAIL
+   func     fast   hold   wns      -65.7 ps  tns     -20000.4 ps  FAIL
+   shift    slow   setup  wns      201.0 ps  tns          0.0 ps  PASS
+   shift    slow   hold   wns      -47.9 ps  tns      -1774.6 ps  FAIL
+   func     slow   clk    register            25731 pins  min   639.2  mean   711.1  max   851.7  spread   212.5 ps  insertion FAIL (595)  skew FAIL (100)
+   func     fast   clk    register            25731 pins  min   385.4  mean   445.7  max   542.2  spread   156.8 ps  insertion PASS (595)  skew FAIL (100)
+
+The worst setup paths run from a station register to a slice's landing register. The routed broadcast net carries
+them with 104 fF behind one buffer, and its wire to the slice pin takes over 1 ns at SS:
+
+.. code-block:: text
+
+     3  104.3  101.1  295.9 1321.0 ^ place14230/Y (BUFx5_ASAP7_75t_R)
+     1    0.6   92.3 1056.5 2377.5 ^ u_slice0/input823/Y (BUFx2_ASAP7_75t_R)
+                            -839.7   slack (VIOLATED)
+
+The broadcast was buffered on placement wires only (with the 20% slew margin ahead of global route), and no repair
+followed the route, so the routed wires of up to 500 um stand unrepaired. The top's own final report gives -554 ps
+of setup. The worst hold misses are the ingress outputs into the stations (-47.9 ps at SS), where the 5% OCV on
+two unshared clock paths of about 750 ps outweighs the hold buffers sized at estimated wires, and the L2 credit
+inputs of the slices at FF (-65.7 ps), which stay unbuffered. Insertion delay reaches 851.7 ps at SS, against 595, at
+the top's stations, and the spread over all registers is 212.5 ps.
+
+Because the broadcast's arrival at the slice pins reflects unrepaired wires rather than a flight that the top can
+reach, the partitions were not rebudgeted from this run. The first budgets stand.

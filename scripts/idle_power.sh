@@ -134,10 +134,11 @@ for source in $netlists; do
 done
 
 # Rename escaped nets for the simulation
-# Verilator traces a dotted escaped name as nested scopes, which the trace scope would leave out.
+# Verilator traces a dotted escaped name as nested scopes, which the trace scope would leave out. Each copy is named
+# after its design's folder too, since every level's final netlist is called 6_final.v.
 netlists=""
 for source in $written; do
-  netlist=$work/simulated_$(basename "$source")
+  netlist=$work/simulated_$(basename "$(dirname "$(dirname "$source")")")_$(basename "$source")
   python3 scripts/activity_window.py --rename "$source" --out "$netlist" || fail "cannot rename the nets of $source"
   netlists="$netlists $netlist"
 done

@@ -27,7 +27,9 @@ of the detailed router, which left 8,594 violations ([top route](runs/top_route.
 | Setup after the tree, SS, estimated wires | no negative slack | slice -0.33 ps, ingress -3.0 ps | [partition trees](runs/partition_trees.rst) |
 | Hold after the tree, estimated wires | no negative slack | slice +11.7 ps, ingress +9.8 ps | [partition trees](runs/partition_trees.rst) |
 | Skew within a partition | at most 100 ps | slice 125 ps, ingress 129 ps (misses) | [partition trees](runs/partition_trees.rst) |
-| Insertion delay, whole hierarchy | at most 595 ps | about 765 ps at the top's stations at SS, estimated wires (a miss); partitions alone 464 ps (slice) and 430 ps (ingress) | [top route](runs/top_route.rst), [partition trees](runs/partition_trees.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | 851.7 ps at SS and 542.2 ps at FF, flat on the routed levels (a miss at SS); partitions alone 464 ps (slice) and 430 ps (ingress) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
+| Skew, whole hierarchy | at most 100 ps | 212.5 ps at SS and 156.8 ps at FF over 25,731 registers (a miss) | `make flat-timing FLAT_STAGE=final` |
+| Flat timing, every mode and corner | no negative slack | func setup -875.7 ps (SS) and -420.9 ps (FF), hold -47.9 ps (SS) and -65.7 ps (FF); shift setup passes, hold -53.5 ps (FF) (misses) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -93.7 ps (func, SS), hold -7.7 ps (SS) and -30.7 ps (FF); ingress: setup -70.4 ps, hold -1.0 ps (TT) and -15.1 ps (FF); top not routed (misses) | whole `signoff run` of each partition, [partition routes](runs/partition_routes.rst) |
 | Routing and layout rules | no marker | slice 4,047 router markers and 214 shorts, ingress 1,894 and 89, after three capped passes (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst) |
 | Broadcast fits the top | no global-route overflow | 364 overflows on the final views, 446 at best in the early routes (a miss) | [top route](runs/top_route.rst) run 7, [top early route](runs/top_early_route.rst) run 6 |
