@@ -30,16 +30,16 @@ of the detailed router, which left 8,594 violations ([top route](runs/top_route.
 | Insertion delay, whole hierarchy | at most 595 ps | 851.7 ps at SS and 542.2 ps at FF, flat on the routed levels (a miss at SS); partitions alone 464 ps (slice) and 430 ps (ingress) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
 | Skew, whole hierarchy | at most 100 ps | 212.5 ps at SS and 156.8 ps at FF over 25,731 registers (a miss) | `make flat-timing FLAT_STAGE=final` |
 | Flat timing, every mode and corner | no negative slack | func setup -875.7 ps (SS) and -420.9 ps (FF), hold -47.9 ps (SS) and -65.7 ps (FF); shift setup passes, hold -53.5 ps (FF) (misses) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
-| Setup and hold after routing, every mode and corner | no negative slack | slice: setup -93.7 ps (func, SS), hold -7.7 ps (SS) and -30.7 ps (FF); ingress: setup -70.4 ps, hold -1.0 ps (TT) and -15.1 ps (FF); top not routed (misses) | whole `signoff run` of each partition, [partition routes](runs/partition_routes.rst) |
-| Routing and layout rules | no marker | slice 4,047 router markers and 214 shorts, ingress 1,894 and 89, after three capped passes (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | slice: setup -93.7 ps (func, SS), hold -7.7 ps (SS) and -30.7 ps (FF); ingress: setup -70.4 ps, hold -1.0 ps (TT) and -15.1 ps (FF); top: setup -554.1 ps (func, SS), hold -26.9 ps (FF) (misses) | whole `signoff run` of each level, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
+| Routing and layout rules | no marker | slice 4,047 router markers and 214 shorts, ingress 1,894 and 89, after three capped passes; top 8,101 markers after two (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | 364 overflows on the final views, 446 at best in the early routes (a miss) | [top route](runs/top_route.rst) run 7, [top early route](runs/top_early_route.rst) run 6 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one; the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.5%, ingress 62.2%; routed: slice 57.8%, ingress 72.7% | `make utilization-slice utilization-ingress` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Idle power | at most 15% of full load | routed, extracted: slice 6.70%, ingress 12.95%; top not run | `make idle-power-slice idle-power-ingress` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | slice VSS 2.21% and VDD 2.18% (a miss), ingress 0.31%; top not run, so no sum | whole `signoff run` of each partition |
+| Idle power | at most 15% of full load | routed, extracted: slice 6.70%, ingress 12.95%, top 8.82% | `make idle-power-slice idle-power-ingress idle-power-top` |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top VDD 20.6% and VSS 16.8%, slice VSS 2.21% and VDD 2.18%, ingress 0.31%; sum VDD 22.8% and VSS 19.0% (misses) | whole `signoff run` of each partition, `signoff --only ir` of the top, `make ir-drop-sum` |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
@@ -131,6 +131,17 @@ Murphi models outside CI.
 - The top's stations need 8,197 hold buffers from the ingress, since the tree builder clocks them about 100 ps after
   the partitions' own registers to meet the insertion delays in the partitions' views. The builder's
   `-delay_buffer_derate` changed nothing. The partition trees' internal spread (125 to 145 ps) is the cause.
+- The top's timing after routing misses by 554 ps at SS (sign-off) and 876 ps (flat), on the broadcast from the
+  stations into the slices. The broadcast was buffered on placement wires only, and the flow's repair after global
+  route is skipped at the top because its incremental route did not end. The next top run needs a repair on
+  global-route parasitics whose incremental route is given the congestion settings.
+- The partitions have not been rebudgeted: the one flat run on the routed levels measures unrepaired broadcast wires,
+  not a flight that the top can reach, so the first budgets stand.
+- The top's static IR drop is 20.6% on VDD and 16.8% on VSS against its 2%, fed at the specification's bumps. The drop
+  has not been traced to a layer yet. Each rail reaches the slices through 11 M9 straps and M8 straps 50 um apart.
+- The top's sign-off configuration lacked its bump feed points, its clock crossings and the unread APB write bits at
+  the whole run; with them added, `structure`, `crossings` and `grid` pass (`signoff --only`), and `ir` measures
+  the drop above.
 - The partitions' timing ECO stage (`make slice-eco`) repairs setup and hold on the routed database, but its one capped
   detailed-route pass on the slice tripled the router's violations and left a changed net unrouted, so it is not part
   of `make signoff` ([partition ECO](runs/partition_eco.rst)).
