@@ -253,6 +253,24 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 891
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 5, final views
+     - stopped in global route
+     - -
+     - -
+     - -
+     - 1,305
+     - -
+     - -
+   * - ``xbar_top``
+     - `top route`_ 7, final views, capped
+     - GDS, whole sign-off
+     - -554.1
+     - -348,300
+     - -26.9 (FF)
+     - 364
+     - 8,101
+     - see the record
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
@@ -260,6 +278,7 @@ standard-cell area without the macros. A dash means the stage did not produce th
 .. _partition trees: partition_trees.rst
 .. _partition routes: partition_routes.rst
 .. _top tree: top_tree.rst
+.. _top route: top_route.rst
 
 Records of the function runs are in `bench and mutants <bench_mutants.rst>`_ and
 `throughput <throughput.rst>`_.

@@ -170,3 +170,39 @@ the top's stations, and the spread over all registers is 212.5 ps.
 
 Because the broadcast's arrival at the slice pins reflects unrepaired wires rather than a flight that the top can
 reach, the partitions were not rebudgeted from this run. The first budgets stand.
+
+Sign-off of run 7
+=================
+
+``signoff run signoff/xbar_top.toml --record`` ran whole on the routed top at ten jobs. It passed lock, placement,
+size, design, equiv, rtl, macros, bench (16 of 16), parasitics, gatesim (24 of 24), power, corners, coverage, mutants,
+exceptions, constrained and sdc, and failed these:
+
+.. code-block:: text
+
+   FAIL  routing      2 of 40 items passed, 1303 s
+   FAIL  slack        26 of 42 items passed, 542 s
+           fail setup/func/SS: -0.55407 ns (at least 0), u_bcast_station.out_flit[1729]$_DFF_P_/QN to u_slice0/land_flit[1729]; 2681 of 17146 endpoints miss
+           fail hold/func/FF: -0.026911 ns (at least 0), u_ingress/bcast_flit[1409] to u_bcast_station.out_flit[1409]$_DFF_P_/D; 533 of 17142 endpoints miss
+   FAIL  electrical   0 of 13 items passed, 542 s
+           fail slew/func/SS: 2157 pins over; worst place17547/A 0.879 ns (at most 0.32)
+   FAIL  clocks       12 of 16 items passed, 1576 s
+           fail port_skew/func/SS/clk: 0.079033 ns (at most 0.04545), u_bcast_station.out_flit[1448]$_DFF_P_/CLK at 0.8404, mean 0.7613
+   FAIL  structure    5 of 6 items passed, 68 s
+   FAIL  grid         5 of 7 items passed, 70 s
+   FAIL  crossings    1 of 2 items passed, 91 s
+   ERROR ir           0 of 2 items passed, 548 s
+
+The checker found 8,101 routing markers. Structure, grid, crossings and ir failed on the configuration: the unread
+APB write bits above the port enables were not listed, the supply nets had no feed points, and the clock crossings
+between ``clk`` and ``pclk`` had no entries. With those added, ``--only structure,grid,crossings,ir`` passed the
+first three and measured the drop:
+
+.. code-block:: text
+
+   fail drop/VDD: 20.631 % (at most 2), 144 mV at u_slice1 (208.278, 78.657)
+   fail drop/VSS: 16.755 % (at most 2), 117 mV at u_slice2 (331.83, 78.273)
+
+The whole run did not end. After its 132 DRC windows had been drawn, the kernel stopped its process for want of
+memory (46 GB resident, of the machine's 47 GB), so drc, lvs and levels have no verdict and no figures were
+recorded from it.

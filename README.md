@@ -12,8 +12,10 @@ stations and an APB register block on its own 100 MHz clock.
 The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
 floorplan. Both partitions are routed with a capped detailed router, streamed, and run whole through `signoff`, which
 fails them on the violations that the unfinished routes leave and on timing; their misses are listed in
-`signoff/pending` and under Open. The top is built on the partitions' final views and routed with two capped passes
-of the detailed router, which left 8,594 violations ([top route](runs/top_route.rst)).
+`signoff/pending` and under Open. The top is built on the partitions' final views, routed with two capped passes of
+the detailed router, which left 8,594 violations, and streamed ([top route](runs/top_route.rst)). Its whole `signoff`
+run fails it on routing, timing, slew, clock skew and IR drop, and was stopped for want of memory before its drc, lvs
+and levels checks had a verdict.
 
 ## Targets
 
