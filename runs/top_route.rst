@@ -206,3 +206,5 @@ first three and measured the drop:
 The whole run did not end. After its 132 DRC windows had been drawn, the kernel stopped its process for want of
 memory (46 GB resident, of the machine's 47 GB), so drc, lvs and levels have no verdict and no figures were
 recorded from it.
+A run of ``--only drc`` alone held 3.6 GB, but had not ended after 174 windows and 54 minutes, and was stopped
+unfinished at the end of the working session.
