@@ -111,9 +111,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit 0} {$bit < $lane_bits} {incr bit} {
     lappend pins "bcast_flit\[[expr {$lane * $lane_bits + $bit}]\]"
   }
-  for {set slice 0} {$slice < $count} {incr slice} {
-    lappend pins "bcast_valid\[[expr {$lane * $count + $slice}]\]"
-  }
   foreach pin $pins {
     set net [[$ingress findITerm $pin] getNet]
     foreach iterm [$net getITerms] {
@@ -137,3 +134,45 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   puts "floorplan: lane $lane station, [dict size $members] registers and [dict size $gates] gates in x [format %.1f $x0] to [format %.1f [expr {$x0 + $section}]]"
 }
+
+# Place each station valid register halfway between its ingress pin and its slice's landing pin
+# A valid runs from one lane to one slice, up to 420 um across the band. Kept under its port with the lane's payload,
+# the register left the whole distance to the station's cycle, whose budget is the smaller one: the slice's landing
+# valid feeds bank select, and the stations launch after the slices' pins are clocked, so slice landing valids failed
+# setup by up to 157 ps on the global route of top route run 11 while the ingress side had slack. Halfway, each
+# cycle takes about 210 um.
+# The registers are found by name, since each takes its valid through its reset gate; the database escapes the
+# brackets of a name
+set valid_registers {}
+for {set index 0} {$index < $lanes * $count} {incr index} {
+  dict set valid_registers $index {}
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bcast_station\.out_valid\\?\[([0-9]+)\\?\]} [$inst getName] -> index] && [[$inst getMaster] isSequential]} {
+    dict lappend valid_registers $index $inst
+  }
+}
+set valid_regions 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set index [expr {$lane * $count + $slice}]
+    set ingress_pin [$ingress findITerm "bcast_valid\[$index\]"]
+    set slice_pin [[lindex $slices $slice] findITerm "land_valid\[$lane\]"]
+    set from_x [lindex [$ingress_pin getAvgXY] 1]
+    set to_x [lindex [$slice_pin getAvgXY] 1]
+    set centre [expr {0.5 * ($from_x + $to_x) / double($dbu)}]
+    set registers [dict get $valid_registers $index]
+    if {[llength $registers] != 1} {
+      utl::error FLW 911 "Floorplan: [llength $registers] registers for station valid $index, not one."
+    }
+    set inst [lindex $registers 0]
+    set region [odb::dbRegion_create $block "station_valid$index"]
+    set x0 [expr {max($core_x0, $centre - 10.0)}]
+    set x1 [expr {min($core_x1, $centre + 10.0)}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+    $region addInst $inst
+    incr valid_regions
+  }
+}
+puts "floorplan: $valid_regions station valid registers halfway between their ingress and slice pins"

@@ -11,6 +11,21 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
+# Repair setup and hold again, in this stage's own session
+# The tree stage's repair follows the top's own edits to the clock and the broadcast in one session, and read a
+# timing graph that the saved database does not give. On the saved tree-stage database of top route run 12, read
+# again in a new session, 1,656 endpoints failed hold at FF (worst -52.4 ps, the ingress's broadcast outputs into the
+# stations) and setup was -249.7 ps, where the stage had reported +2.04 ps and -204.4 ps. The global route's own
+# repair in run 11 then found 1,676 hold endpoints and had not ended after an hour. Repaired here on the placement
+# estimate, the same hold took 2,103 buffers in 45 seconds.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 60 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
 # Route clock nets at default spacing
 # With double spacing on the tree's nets, every round of the global route that left overflow at the slices' north
 # edges took the rule off one clock net there and started its ten iterations again (GRT-0273), three rounds of
