@@ -114,7 +114,7 @@ $(eval $(call LEVEL,top,xbar_top))
 # Early global route of the top with the partitions as blocks, with the congestion picture
 .PHONY: top-early-route
 top-early-route: top-place
-	EARLY_RESULTS=$(top_RESULTS) EARLY_REPORTS=$(top_REPORTS) xvfb-run -a openroad -gui -no_init -threads $(NUM_CORES) \
+	EARLY_RESULTS=$(top_RESULTS) EARLY_REPORTS=$(top_REPORTS) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) \
 	  $(PROJECT_ROOT)/flow/xbar_top/early_route.tcl | tee $(top_REPORTS)/early_route.log
 
 # Repair timing on the placed partitions and top, to judge placed timing ahead of the clock tree
@@ -132,6 +132,7 @@ ingress-place-views: ingress-place-repair
 	cp $(ingress_RESULTS)/xbar_ingress.lef $(ingress_WORK)/xbar_ingress.lef
 
 # Layout pictures of the levels, for the run records, placed or with PICTURE_STAGE=6_final routed
+# The GUI draws offscreen, so no display server is needed.
 PICTURE_STAGE ?= 3_place
 picture_name = $(if $(filter 6_final,$(PICTURE_STAGE)),routed,placed)
 .PHONY: pictures
@@ -140,5 +141,5 @@ pictures:
 	  set -- $$(echo $$level | tr : ' '); \
 	  PICTURE_ODB=$(PROJECT_ROOT)/build/$$1/results/asap7/$$2/base/$(PICTURE_STAGE).odb \
 	  PICTURE_PNG=$(PROJECT_ROOT)/build/$$1/$$2_$(picture_name).png PICTURE_WIDTH=$$3 \
-	    xvfb-run -a openroad -gui -no_init -threads 1 $(PROJECT_ROOT)/flow/common/picture.tcl; \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 1 $(PROJECT_ROOT)/flow/common/picture.tcl; \
 	done

@@ -325,6 +325,24 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 75
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 11, tree-stage views
+     - global route, hold repair stopped
+     - -156.6 (global route)
+     - -206
+     - 1,676 endpoints unrepaired
+     - 140
+     - -
+     - -
+   * - ``xbar_top``
+     - `top route`_ 12, tree-stage views
+     - global route
+     - -169.5 (global route)
+     - -314
+     - -43.4 (FF, 13 endpoints)
+     - 168
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

@@ -492,3 +492,58 @@ Setup repair on the route's parasitics began at 7 failing endpoints (worst ``u_s
 -159.1 ps, TNS -381.6 ps) and left 3 (-156.6 ps, TNS -205.6 ps); run 10 began that repair at -462 ps over 1,123
 endpoints (TNS -227 ns). Hold repair then found 1,676 endpoints and was still running at the end of the working
 session, so run 11 has no database after global route, and where its overflows lie was not yet mapped.
+
+Run 12
+======
+
+Run 12 is run 11 again on a machine that came back empty: both partitions were routed again from a clean checkout
+(``make slice-route ROUTE_PASSES=8``, ``make ingress-route ROUTE_PASSES=3``, six threads each, with the same results
+as before: the slice clean after six passes, the ingress with 16 violations after four), and the top was built to the
+tree on their tree-stage views (``make slice-views ingress-views VIEW_STAGE=4_1_cts``). The tree stage repeated run
+11's lines exactly, down to ``worst slack max -204.43`` and ``worst slack min 2.04``.
+
+The saved tree-stage database, read again in a new session with both corners and the same wire estimate, does not
+give those figures:
+
+.. code-block:: text
+
+   worst slack min -52.40
+   worst slack max -249.69
+
+The worst hold path runs from the ingress's ``bcast_flit[2027]`` into its station register at FF: the ingress pin is
+clocked at 133.8 ps and the station register at 397.9 ps. A hold repair on the reread database found 1,656 endpoints
+(``RSZ-0046``), near the 1,676 that the global route's repair found in run 11, and took 2,103 buffers in 45 seconds.
+So the tree stage's repair, which follows the top's own edits to the clock chains and the broadcast in one session,
+read a timing graph that the database does not give, and its repair missed most of the hold work, which the global
+route's repair then did net by net with incremental routes. ``flow/xbar_top/pre_grt.tcl`` now repairs setup and hold
+again in the global-route stage's own session, on the placement estimate, before the route:
+
+.. code-block:: text
+
+   final | ... | -226.361 | -110377.4 | -1613.3 | 20 | deliver\[3\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 1660 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2104 hold buffers.
+   Took 77 seconds: source /work/main/flow/xbar_top/pre_grt.tcl
+
+Global route (``make top-grt``, four threads, 53 minutes in all, 21 of them in the route) left 168 overflows:
+
+.. code-block:: text
+
+   M3             1975826        753488           38.14%             0 /  2 / 36
+   M4             1284838        524522           40.82%             1 /  0 / 10
+   M5             1377824        365526           26.53%             0 /  2 / 24
+   M6              936579        370381           39.55%             2 /  0 / 63
+   M7             1627690        227344           13.97%             0 /  2 / 33
+   M8             1362986        188137           13.80%             1 /  0 /  2
+   Total          9968417       3000519           30.10%             4 /  6 / 168
+
+On the route's parasitics, setup repair began at 25 endpoints and left 6 at -169.5 ps (TNS -313.5 ps), worst
+``u_slice2/land_valid[0]``; hold repair began at 736 endpoints (worst -87.2 ps) instead of 1,676, took 46 buffers and
+28 minutes with the setup repair, and left 13 endpoints, worst ``u_slice3/out_credit`` at -43.4 ps at FF. That is
+the L2 credit input, a port net kept unbuffered into the slice pin, whose hold at FF is set by the top registers'
+mean (the input's reference) and the slice pin's clock, which lie 120 ps apart at FF against 260 ps at SS.
+
+The route's report also shows 14 pins over the 320 ps slew limit, 12 of them register clock pins at up to 469.6 ps.
+They hang on ``clknet_3_4_0_clk_regs``, a net of the tree's third level that the tree builder ran 125 um across the
+band to 13 pins, among them free-running registers that stand alone (reset synchronizers, credit and wake station
+registers, station valids). The tree stage's own report had no clock pin over the limit.
