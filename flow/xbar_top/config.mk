@@ -56,7 +56,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/xbar_top/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+# Fix the station valid registers halfway to their slices, then stitch the chains (post_gp_skip_io.tcl)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/xbar_top/post_gp_skip_io.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/xbar_top/pins.tcl
 export PLACE_DENSITY = 0.40

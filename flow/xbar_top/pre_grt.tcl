@@ -7,6 +7,10 @@
 # top's measured wire estimate (wire_rc.tcl).
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] wire_rc.tcl]
+# Estimate clock wires on M5, as the tree stage did: on the platform's 51 ohm/um the top registers' mean read 557 ps
+# and the ingress pin 206 ps at SS on top route run 13's tree, against 493 ps and 226 ps in the tree stage, and the
+# repair then worked on cluster inputs that the tree stage did not see fail
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20 -cap_margin 20 -verbose

@@ -1,0 +1,93 @@
+# Top steps after the first global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set ingress [$block findInst u_ingress]
+set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
+set count [llength $slices]
+set lanes [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] in*_credit]]
+set band_y0 [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu)}]
+set band_y1 [expr {[[$ingress getBBox] yMin] / double($dbu)}]
+set region_y0 [expr {0.5 * ($band_y0 + $band_y1)}]
+
+# Place each station valid register halfway between its ingress pin and its slice's landing pin
+# A valid runs from one lane to one slice, up to 420 um across the band. The placer kept the register near the
+# ingress, which left the whole distance to the station's cycle, whose budget is the smaller one: the slice's landing
+# valid feeds bank select, and the stations launch after the slices' pins are clocked, so slice landing valids failed
+# setup by up to 157 ps on the global route of top route run 11 while the ingress side had slack. Halfway, each
+# cycle takes about 210 um. Regions did not hold them there (top route run 13 found them up to 100 um outside), and
+# the macro placer refuses fixed standard cells (MPL-0050), so each register is placed and fixed here, after the
+# first global placement and ahead of the chains' stitching, on a row of the band's upper half, eight rows apart for
+# registers that share a point, and clear of the tap cells.
+# The registers are found by name, since each takes its valid through its reset gate; the database escapes the
+# brackets of a name.
+set valid_registers {}
+for {set index 0} {$index < $lanes * $count} {incr index} {
+  dict set valid_registers $index {}
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bcast_station\.out_valid\\?\[([0-9]+)\\?\]} [$inst getName] -> index] && [[$inst getMaster] isSequential]} {
+    dict lappend valid_registers $index $inst
+  } elseif {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed [$inst getBBox]
+  }
+}
+
+# Step a box east by sites until it clears every fixed cell
+proc ::valid_clear_x {x0 y0 width height fixed} {
+  set site [expr {54}]
+  for {set step 0} {$step < 200} {incr step} {
+    set x [expr {$x0 + $step * $site}]
+    set clear 1
+    foreach box $fixed {
+      if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y0 + $height && [$box yMax] > $y0} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+  utl::error FLW 912 "post_gp: no free site for a station valid register near x [expr {$x0 / 1000.0}] um"
+}
+
+set site_w 0.054
+set row_h 0.27
+set valid_row0 [expr {int(ceil(($region_y0 + 2.0 - $core_y0) / $row_h))}]
+set placed 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set index [expr {$lane * $count + $slice}]
+    set registers [dict get $valid_registers $index]
+    if {[llength $registers] != 1} {
+      utl::error FLW 911 "post_gp: [llength $registers] registers for station valid $index, not one."
+    }
+    set inst [lindex $registers 0]
+    set from_x [lindex [[$ingress findITerm "bcast_valid\[$index\]"] getAvgXY] 1]
+    set to_x [lindex [[[lindex $slices $slice] findITerm "land_valid\[$lane\]"] getAvgXY] 1]
+    set x [expr {$core_x0 + round((0.5 * ($from_x + $to_x) / double($dbu) - $core_x0) / $site_w) * $site_w}]
+    set y [expr {$core_y0 + ($valid_row0 + 8 * ($index % 8)) * $row_h}]
+    set orient R0
+    foreach candidate [$block getRows] {
+      if {[[$candidate getBBox] yMin] == round($y * $dbu)} {
+        set orient [$candidate getOrient]
+      }
+    }
+    set master [$inst getMaster]
+    set x_dbu [::valid_clear_x [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [$master getWidth] [$master getHeight] $fixed]
+    $inst setOrient $orient
+    $inst setLocation $x_dbu [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend fixed [$inst getBBox]
+    incr placed
+  }
+}
+puts "post_gp: $placed station valid registers fixed halfway between their ingress and slice pins"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
