@@ -91,3 +91,23 @@ puts "post_gp: $placed station valid registers fixed halfway between their ingre
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Keep port nets that meet a partition pin as plain wires, once the chains are stitched and ahead of the placement's repair
+# Without this the placement's repair buffered the slice's out_valid on its way to the L2 port, and with no rows beside
+# the slices its buffers stood in the band, 160 um above both the pin and the port (-346 ps at out3_valid in top route
+# run 13). The tree stage splits off the top's own loads on such nets (post_cts.tcl).
+# The clock port's net is left to the tree stage, which takes the partition pins off it (pre_cts.tcl).
+set kept 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0 || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk pclk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 1
+      incr kept
+      break
+    }
+  }
+}
+puts "post_gp: $kept port nets to partition pins kept unbuffered"
