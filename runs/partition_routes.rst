@@ -324,6 +324,15 @@ session a corner) and run whole through ``signoff run``:
 The slice's setup misses run from the landing valids through bank select into the data SRAMs' write words, and its
 slew misses are new with this route. The ingress's setup misses are in the arrival logic into the entry valids.
 
+The machine came back empty before the eighth working session, so both partitions were routed again from a clean
+checkout with the same commands and six threads each (``make slice-route ROUTE_PASSES=8``, ``make ingress-route
+ROUTE_PASSES=3``), finished, given their views and run whole again (``signoff run -j 4 ... --record``, runs
+``slice_whole8`` and ``ingress_whole8``). The router's counts and every figure above came out the same: the slice
+open on mutants, slack (-47.0 ps) and electrical, the ingress on routing, lvs, slack (-16.6 ps, hold -4.5 ps), clocks
+and electrical, and ``runs/signoff.csv`` unchanged. The idle-power check on these routes (``make idle-power-slice
+idle-power-ingress``) gives 6.63% at the slice (0.529 mW idle against 7.97 mW) and 11.19% at the ingress (1.92 mW
+against 17.13 mW), against 15%.
+
 ECO on the routed databases
 ---------------------------
 

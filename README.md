@@ -45,7 +45,7 @@ parasitics at 3 endpoints (-156.6 ps) after repair, with 140 overflows.
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed: slice 57.4%, ingress 65.6% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Idle power | at most 15% of full load | routed, extracted, on the first routes of the partitions and top run 7: slice 6.70%, ingress 12.95%, top 8.82%; not run on the second routes | `make idle-power-slice idle-power-ingress idle-power-top` |
+| Idle power | at most 15% of full load | routed and extracted: slice 6.63% and ingress 11.19% on their present routes; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | slice and ingress pass; top VDD 20.6% and VSS 16.8% in run 7 (a miss). The top's grid in the flow gives 1.96% and 1.75% on the taller die in a solve with sign-off's resistances, not yet routed | whole `signoff run` of each partition, `signoff --only ir` of the top, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
