@@ -89,6 +89,47 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 puts "post_gp: $placed station valid registers fixed halfway between their ingress and slice pins"
 
+# Place the settings registers beside the ingress pins that they drive
+# port_enable and settings_valid leave the APB block at the west edge for the ingress's pins along the strip, up to
+# 450 um away, and the ingress takes them deep into its logic (230 ps of setup at settings_valid), so they missed
+# setup by up to 348 ps after the repair ahead of top route run 13's global route. Beside the pins, the long wire moves
+# to their inputs: the settings word, a crossing bounded to one fabric period without clock latency, and the load
+# enable from the settings synchronizer, which has the whole period.
+set strip_row [expr {int(floor(($band_y1 - $core_y0) / $row_h)) - 2}]
+set settings 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[regexp {^u_apb_regs\.port_enable\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    set pin "port_enable\[$bit\]"
+  } elseif {[regexp {^u_apb_regs\.settings_valid\$} [$inst getName]]} {
+    set pin settings_valid
+  } else {
+    continue
+  }
+  set pin_x [lindex [[$ingress findITerm $pin] getAvgXY] 1]
+  set x [expr {$core_x0 + round(($pin_x / double($dbu) - $core_x0) / $site_w) * $site_w}]
+  set y [expr {$core_y0 + ($strip_row - 2 * ($settings % 4)) * $row_h}]
+  set orient R0
+  foreach candidate [$block getRows] {
+    if {[[$candidate getBBox] yMin] == round($y * $dbu)} {
+      set orient [$candidate getOrient]
+    }
+  }
+  set master [$inst getMaster]
+  set x_dbu [::valid_clear_x [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [$master getWidth] [$master getHeight] $fixed]
+  $inst setOrient $orient
+  $inst setLocation $x_dbu [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend fixed [$inst getBBox]
+  incr settings
+}
+if {$settings != $lanes + 1} {
+  utl::error FLW 913 "post_gp: found $settings settings registers, not [expr {$lanes + 1}]"
+}
+puts "post_gp: $settings settings registers fixed beside their ingress pins"
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
@@ -96,10 +137,15 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # Without this the placement's repair buffered the slice's out_valid on its way to the L2 port, and with no rows beside
 # the slices its buffers stood in the band, 160 um above both the pin and the port (-346 ps at out3_valid in top route
 # run 13). The tree stage splits off the top's own loads on such nets (post_cts.tcl).
-# The clock port's net is left to the tree stage, which takes the partition pins off it (pre_cts.tcl).
+# The clock port's net is left to the tree stage, which takes the partition pins off it (pre_cts.tcl). The scan
+# ports stand on the east edge, up to 500 um from the slices' scan pins, so their nets are left to the repair
+# (unbuffered, slice 0's chains missed setup by up to 1,315 ps in func mode on top route run 13's second tree).
 set kept 0
 foreach net [$block getNets] {
   if {[llength [$net getBTerms]] == 0 || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk pclk}} {
+    continue
+  }
+  if {[string match "scan_in*" [[lindex [$net getBTerms] 0] getName]] || [string match "scan_out*" [[lindex [$net getBTerms] 0] getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
