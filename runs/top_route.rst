@@ -547,3 +547,60 @@ The route's report also shows 14 pins over the 320 ps slew limit, 12 of them reg
 They hang on ``clknet_3_4_0_clk_regs``, a net of the tree's third level that the tree builder ran 125 um across the
 band to 13 pins, among them free-running registers that stand alone (reset synchronizers, credit and wake station
 registers, station valids). The tree stage's own report had no clock pin over the limit.
+
+Run 13
+======
+
+Run 13 builds the top on the partitions' routed views (``make slice-final ingress-final``, then ``make slice-views
+ingress-views``, one session a corner, from SDCs without a driving cell). The slice's abstract changed with its
+route, so the top was built again from its floorplan (``make top-cts top_WORK=build/top13``, eight threads). Three
+placement changes came out of its first tries:
+
+* The station valid registers were given a 20 um region each, halfway between their ingress pin and their slice's
+  landing pin. The placer did not hold them there: ``u_bcast_station.out_valid[2]`` stood at x = 86.9 um with its
+  region at 184.9 to 204.9 um. A register fixed in the floorplan stops the macro placer (``MPL-0050 Found fixed
+  non-macro instance``), so ``flow/xbar_top/post_gp_skip_io.tcl`` now places and fixes them after the first global
+  placement, ahead of the chains' stitching.
+* The placement's repair had buffered ``out3_valid``, the slice's L2 output, into the band on its way to its port
+  right below the slice (-346.0 ps at ``out3_valid`` after the tree), because the tree stage marks such port nets
+  only after placement. The same hook now keeps them unbuffered from the start, but for the clock, whose pins the
+  tree stage takes off (``ODB-0372 Attempt to disconnect iterm u_ingress/clk of dont_touch net clk``), and the scan
+  ports on the east edge, whose unbuffered nets then missed setup by up to 1,315 ps.
+* The global-route stage's repair now estimates clock wires on M5, as the tree stage does.
+
+After the tree (slice pins 237.8 to 253.0 ps, ingress pin 225.8 ps, top registers' mean 492.5 ps at SS), read again
+in a new session at SS on the measured wire estimate, one slice landing pin still fails, ``u_slice3/land_valid[0]``
+at -89.8 ps, where run 11 had eight (worst -130.0 ps). The worst are now ``u_ingress/port_enable[7]`` (-355.7 ps,
+from the APB block at the west edge), the ``scan_out`` ports (-284.1 ps), ``deliver[3]`` (-206.0 ps) and the clock
+gate enables of the counters and of lane 7's station (-199.1 and -114.3 ps).
+
+The global route (20 minutes) left 155 overflows:
+
+.. code-block:: text
+
+   M2             1373678        564909           41.12%             1 /  0 /  2
+   M3             1935149        746488           38.58%             0 /  2 / 42
+   M4             1260588        523697           41.54%             1 /  0 /  9
+   M5             1350261        364970           27.03%             0 /  2 / 36
+   M6              920502        373668           40.59%             2 /  1 / 41
+   M7             1619669        233485           14.42%             0 /  1 / 24
+   M8             1362986        186141           13.66%             1 /  0 /  1
+   Total          9822833       2993358           30.47%             5 /  6 / 155
+
+On the route's parasitics setup is far better than the placement estimate gave: 164 endpoints at -76.6 ps before
+repair and 158 at -64.9 ps after it (end-point TNS -4.73 ns), worst ``u_ingress/in7_flit[265]``, a cluster input whose
+budget counts from the top registers' mean while the ingress's registers sit earlier. The estimate's -348.0 ps at
+``port_enable[7]`` came from the measured wire figures (40.2 ohm/um), which hold for the broadcast's crowded band
+wires and not for long nets that the route lays on M7 and M8.
+
+Hold is the miss. Where the repair ahead of the route saw 21 endpoints on the M5 clock estimate, the route's repair
+found 2,138 (worst -86.3 ps), nearly all the ingress's broadcast into the station registers at FF, and had mended
+about a fifth of their TNS (-47.2 to -36.7 ns, 392 buffers) after 20 minutes, when it was stopped. The ingress pin's
+chain is mostly cells and the station tree mostly wire, so the ingress leads the stations by about 27 ps at SS but
+by about 130 ps at FF. The repair ahead of the route now uses the platform's clock estimate for hold, which in run 12
+left 736 endpoints to the route's repair.
+
+Run 14 fixes the settings registers (``port_enable`` and ``settings_valid``) beside the ingress pins that they
+drive, in the same hook, so that their long wire falls on the settings word's bounded crossing and on the
+synchronizer's load enable. Ahead of its route the repair left -219.7 ps at ``deliver[3]`` (48 endpoints) against
+-348.0 ps at ``port_enable[7]`` in run 13, on the same estimate.

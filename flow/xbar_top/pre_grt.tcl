@@ -26,9 +26,18 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_RE
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+# Repair hold on the platform's clock wire estimate, which the global route's clock bears out better at FF: with it,
+# the route's own hold repair found 736 endpoints (top route run 12); with the M5 estimate the repair here saw 21 and
+# the route's repair then found 2,138 (worst -86.3 ps, the ingress's broadcast into the stations), and had mended a
+# fifth of them after 20 minutes (run 13)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 60 -verbose
-report_worst_slack -max
 report_worst_slack -min
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
 
 # Route clock nets at default spacing
 # With double spacing on the tree's nets, every round of the global route that left overflow at the slices' north
