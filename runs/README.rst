@@ -343,6 +343,24 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 168
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 13, routed views
+     - global route, hold repair stopped
+     - -64.9 (global route)
+     - -4,726
+     - 2,138 endpoints, -86.3 (FF)
+     - 155
+     - -
+     - -
+   * - ``xbar_top``
+     - `top route`_ 14, routed views
+     - global route, hold repair stopped
+     - -67.4 (global route)
+     - -5,015
+     - 1,666 endpoints (FF)
+     - 198
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

@@ -604,3 +604,7 @@ Run 14 fixes the settings registers (``port_enable`` and ``settings_valid``) bes
 drive, in the same hook, so that their long wire falls on the settings word's bounded crossing and on the
 synchronizer's load enable. Ahead of its route the repair left -219.7 ps at ``deliver[3]`` (48 endpoints) against
 -348.0 ps at ``port_enable[7]`` in run 13, on the same estimate.
+
+Run 14's global route left 198 overflows (M3 74, M7 48, M5 36, M6 27, M4 11, M2 1, M8 1). On its parasitics setup was
+-67.4 ps before and after repair (158 and 155 endpoints, end-point TNS -5.01 ns), worst ``u_ingress/in7_flit[265]``
+as in run 13, and the route's hold repair found 1,666 endpoints; it was stopped there.
