@@ -595,9 +595,10 @@ wires and not for long nets that the route lays on M7 and M8.
 
 Hold is the miss. Where the repair ahead of the route saw 21 endpoints on the M5 clock estimate, the route's repair
 found 2,138 (worst -86.3 ps), nearly all the ingress's broadcast into the station registers at FF, and had mended
-about a fifth of their TNS (-47.2 to -36.7 ns, 392 buffers) after 20 minutes, when it was stopped. The ingress pin's
-chain is mostly cells and the station tree mostly wire, so the ingress leads the stations by about 27 ps at SS but
-by about 130 ps at FF. The repair ahead of the route now uses the platform's clock estimate for hold, which in run 12
+about a fifth of their TNS (-47.2 to -36.7 ns, 392 buffers) after 20 minutes, when it was stopped. On run 12's tree, read on the
+placement estimate, the ingress pin was clocked about 264 ps ahead of the station registers at both corners (248.5
+against about 510 ps at SS, 133.8 against 397.9 ps at FF), while the ingress's own tree, which that lead covers at
+SS, is about half as long at FF. The repair ahead of the route now uses the platform's clock estimate for hold, which in run 12
 left 736 endpoints to the route's repair.
 
 Run 14 fixes the settings registers (``port_enable`` and ``settings_valid``) beside the ingress pins that they
