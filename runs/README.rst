@@ -361,6 +361,24 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 198
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 15, routed views
+     - global route
+     - -74.7 (global route)
+     - -6,331
+     - -33.2 (FF, 1 endpoint)
+     - 200
+     - -
+     - -
+   * - ``xbar_top``
+     - `top route`_ 16, ingress 89 ps later
+     - global route, hold repair stopped
+     - -129.2 (global route)
+     - -781
+     - 2,360 endpoints (FF)
+     - 128
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

@@ -609,3 +609,65 @@ synchronizer's load enable. Ahead of its route the repair left -219.7 ps at ``de
 Run 14's global route left 198 overflows (M3 74, M7 48, M5 36, M6 27, M4 11, M2 1, M8 1). On its parasitics setup was
 -67.4 ps before and after repair (158 and 155 endpoints, end-point TNS -5.01 ns), worst ``u_ingress/in7_flit[265]``
 as in run 13, and the route's hold repair found 1,666 endpoints; it was stopped there.
+
+Runs 15 and 16
+==============
+
+Both start from run 14's placement. Run 15 repairs hold ahead of the global route on the platform's clock estimate
+(``flow/xbar_top/pre_grt.tcl``), setup still on the M5 one; run 16 does the same with the ingress pin clocked later
+(``TOP_INGRESS_LEAD_PS=200`` on the command line, against 280 in the flow), to give the cluster inputs more time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Global route, eight and six threads
+     - Run 14
+     - Run 15
+     - Run 16
+   * - Ingress pin, top registers' mean (SS, tree stage)
+     - 218.8, 498.8 ps
+     - 218.8, 498.8 ps
+     - 307.5, 498.8 ps
+   * - Hold buffers ahead of the route
+     - 13
+     - 1,722
+     - 594
+   * - Overflow
+     - 198
+     - 200
+     - 128
+   * - Setup on the route's parasitics, after repair
+     - -67.4 ps, 155 endpoints
+     - -74.7 ps, 171 endpoints
+     - -129.2 ps, 14 endpoints
+   * - Worst setup endpoint
+     - ``u_ingress/in7_flit[265]``
+     - ``u_ingress/in7_flit[265]``
+     - lane 7's station clock gate enable
+   * - Hold endpoints found by the route's repair
+     - 1,666
+     - 535
+     - 2,360
+   * - Hold after the route's repair
+     - stopped
+     - 1 endpoint, -33.2 ps (FF)
+     - stopped
+
+Run 15 is the first top since run 7 whose global-route stage ended with hold repaired: its repair took 18 minutes
+and left one station scan input at -33.2 ps, and the stage took 46 minutes in all. Its report (``5_global_route.rpt``)
+gives worst setup -74.67 ps, TNS -6.33 ns over 171 endpoints, one hold violation and four pins over the 320 ps slew
+limit, all four the inputs of the buffers that take the slices' ``out_valid`` to the top's own loads (336 to 424 ps),
+at the end of 160 um of unbuffered wire over each slice. No register clock pin breaks the slew limit there, where
+twelve did in run 12.
+
+Clocking the ingress 89 ps later (run 16) moved the setup misses off the cluster inputs, but lane 7's station clock
+gates then missed by 129.2 ps, since their enables come straight from the ingress's valids, and the route's repair
+found 2,360 hold endpoints, so the flow keeps the lead of 280 ps.
+
+Run 15's 123 overflowing gcells (141 overflow) lie almost all in the band between y = 174 and 185 um, 108 of them
+vertical at y = 180 to 188 um: the top of the trunk rows (164.3 to 184.1 um) where the station registers' outputs
+come down into their trunks, in four clusters above slices 1 and 2 (``runs/img/xbar_top_grt_run15.png``, drawn by
+``flow/xbar_top/congestion_picture.tcl``).
+
+.. image:: img/xbar_top_grt_run15.png
