@@ -18,11 +18,12 @@ previous views, routed with two capped passes of the detailed router, and stream
 on routing, timing, slew, clock skew and IR drop. On a band 10.8 um taller, the top's global route now leaves
 58 to 75 overflows at the channel mouths, but the broadcast missed setup by 350 ps and more on global-route parasitics
 (runs 9 and 10 in [top route](runs/top_route.rst)). From run 11 the broadcast is rebuilt as repeated trunks with a tap
-above each slice pin, and each partition's clock pin has a chain of its own. Run 13 is the first on the partitions'
-routed views, with each station valid register fixed halfway to its slice: on its global route's parasitics setup
-fails by 64.9 ps at most (158 endpoints, the worst at cluster inputs into the ingress), with 155 overflows, but hold
-fails at 2,138 endpoints at FF (worst -86.3 ps, the ingress's broadcast into the stations), which the route's own
-repair mends too slowly to finish. The top has not been routed in detail since run 7.
+above each slice pin, and each partition's clock pin has a chain of its own. Runs 13 to 16 are built on the partitions'
+routed views, with each station valid register fixed halfway to its slice. Run 15, which also repairs hold ahead of
+the route, ends its global route at -74.7 ps of setup over 171 endpoints (the worst at cluster inputs into the
+ingress), one hold endpoint at -33.2 ps and 200 overflows in the band's middle
+(![run 15 overflow](runs/img/xbar_top_grt_run15.png) in [top route](runs/top_route.rst)). The top has not been
+routed in detail since run 7, since it has neither met timing nor cleared overflow at global route.
 
 ## Targets
 
@@ -41,7 +42,7 @@ repair mends too slowly to finish. The top has not been routed in detail since r
 | Flat timing, every mode and corner | no negative slack | func setup -875.7 ps (SS) and -420.9 ps (FF), hold -47.9 ps (SS) and -65.7 ps (FF); shift setup passes, hold -53.5 ps (FF) (misses) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -47.0 ps (func, SS), hold passes; ingress: setup -16.6 ps (func, SS), hold -4.5 ps (shift, FF); top: setup -554.1 ps (func, SS), hold -26.9 ps (FF) in run 7 (misses) | whole `signoff run` of each level, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress 6 markers and 2 shorts after four capped passes; top 8,101 markers after two in run 7 (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
-| Broadcast fits the top | no global-route overflow | 58 overflows (run 9) and 75 (run 10), all at the channel mouths, on the taller band; with the repeated trunks 140 (run 11), 168 (run 12), 155 (run 13) and 198 (run 14) (a miss) | [top route](runs/top_route.rst) runs 9 to 14 |
+| Broadcast fits the top | no global-route overflow | 58 overflows (run 9) and 75 (run 10), all at the channel mouths, on the taller band; with the repeated trunks 140 (run 11), 168 (run 12), 155 (run 13), 198 (run 14), 200 (run 15) and 128 (run 16), in the band's middle (a miss) | [top route](runs/top_route.rst) runs 9 to 16 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one; the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed: slice 57.4%, ingress 65.6% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final` |
@@ -117,16 +118,18 @@ Murphi models outside CI.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- Top timing (runs 11 to 14 in [top route](runs/top_route.rst)): the broadcast into the slices, which missed setup
-  by 354 ps at 1,123 landing pins in run 10, now nearly meets it. On run 13's global-route parasitics, on the routed
-  partition views, setup fails at 158 endpoints by 64.9 ps at most, the worst at cluster inputs into the ingress,
-  whose registers the top clocks ahead of the mean that their budget counts from. Hold fails at 2,138 endpoints at FF
-  (worst -86.3 ps), from the ingress into the stations: on run 12's tree the ingress pin is clocked about 264 ps ahead of
+- Top timing (runs 11 to 16 in [top route](runs/top_route.rst)): the broadcast into the slices, which missed setup
+  by 354 ps at 1,123 landing pins in run 10, now nearly meets it. On run 15's global-route parasitics, on the routed
+  partition views, setup fails at 171 endpoints by 74.7 ps at most, the worst at cluster inputs into the ingress,
+  whose registers the top clocks ahead of the mean that their budget counts from; clocking the ingress 89 ps later
+  (run 16) moves the miss to lane 7's station clock gates (-129.2 ps). Hold is repaired there to one endpoint
+  (-33.2 ps) with 1,722 buffers ahead of the route, where run 13 found 2,138 endpoints at FF (worst -86.3 ps) from
+  the ingress into the stations: on run 12's tree the ingress pin is clocked about 264 ps ahead of
   the station registers at both SS and FF (248.5 against about 510 ps, 133.8 against 397.9 ps), while the ingress's
   own tree, which that lead covers at SS, is about half as long at FF. Clocking the ingress later trades that
   against the cluster inputs' own hold, and hold buffers on 2,000 station bits crowd the band. The tree stage's
   in-session repair reads a timing graph that its saved database does not give (hold +2.04 ps against -52.4 ps read
-  again), so the repair is repeated ahead of the global route. The repeated trunks leave 140 to 198 overflows, and
+  again), so the repair is repeated ahead of the global route. The repeated trunks leave 140 to 200 overflows, and
   12 clock pins of the top's free-running registers broke the 320 ps slew limit on run 12's global route.
 - The top has not been routed in detail or signed off since run 7, so its sign-off figures (routing, slack, slew,
   clocks, IR drop 20.6%) and the flat timing are from run 7 on the partitions' previous trees. The grid in the flow
