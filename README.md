@@ -22,7 +22,7 @@ above each slice pin, and each partition's clock pin has a chain of its own. Run
 routed views, with each station valid register fixed halfway to its slice. Run 15, which also repairs hold ahead of
 the route, ends its global route at -74.7 ps of setup over 171 endpoints (the worst at cluster inputs into the
 ingress), one hold endpoint at -33.2 ps and 200 overflows in the band's middle
-(![run 15 overflow](runs/img/xbar_top_grt_run15.png) in [top route](runs/top_route.rst)). The top has not been
+([overflow picture](runs/img/xbar_top_grt_run15.png), [top route](runs/top_route.rst)). The top has not been
 routed in detail since run 7, since it has neither met timing nor cleared overflow at global route.
 
 ## Targets
