@@ -43,7 +43,7 @@ routed in detail since run 7, since it has neither met timing nor cleared overfl
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -47.0 ps (func, SS), hold passes; ingress: setup -16.6 ps (func, SS), hold -4.5 ps (shift, FF); top: setup -554.1 ps (func, SS), hold -26.9 ps (FF) in run 7 (misses) | whole `signoff run` of each level, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress 6 markers and 2 shorts after four capped passes; top 8,101 markers after two in run 7 (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | 58 overflows (run 9) and 75 (run 10), all at the channel mouths, on the taller band; with the repeated trunks 140 (run 11), 168 (run 12), 155 (run 13), 198 (run 14), 200 (run 15) and 128 (run 16), in the band's middle (a miss) | [top route](runs/top_route.rst) runs 9 to 16 |
-| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists, on the top placement before its last one; the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
+| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed: slice 57.4%, ingress 65.6% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final` |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
