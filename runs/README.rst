@@ -379,6 +379,15 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 128
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 17, ingress 44 ps later
+     - global route, hold repair running
+     - -69.4 (global route)
+     - -1,772
+     - 797 endpoints (FF) before repair
+     - 130
+     - -
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

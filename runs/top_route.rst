@@ -671,3 +671,13 @@ come down into their trunks, in four clusters above slices 1 and 2 (``runs/img/x
 ``flow/xbar_top/congestion_picture.tcl``).
 
 .. image:: img/xbar_top_grt_run15.png
+
+Run 17
+======
+
+Run 17 is run 15 with the ingress pin clocked 44 ps later (``TOP_INGRESS_LEAD_PS=240`` on the command line; pin at
+263.2 ps at SS against 218.8 ps), halfway to run 16. Ahead of the route its repair placed 1,891 hold buffers. Its
+global route left 130 overflows, and on the route's parasitics setup was -76.4 ps before repair and -69.4 ps after it
+over 113 endpoints (end-point TNS -1.77 ns, against -6.33 ns in run 15), worst lane 7's station clock gate enable, so
+the cluster inputs no longer lead the misses. The route's hold repair then found 797 endpoints (worst -82.5 ps, TNS
+-7.39 ns), against 535 in run 15.
