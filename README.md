@@ -42,7 +42,7 @@ routed in detail since run 7, since it has neither met timing nor cleared overfl
 | Flat timing, every mode and corner | no negative slack | func setup -875.7 ps (SS) and -420.9 ps (FF), hold -47.9 ps (SS) and -65.7 ps (FF); shift setup passes, hold -53.5 ps (FF) (misses) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice: setup -47.0 ps (func, SS), hold passes; ingress: setup -16.6 ps (func, SS), hold -4.5 ps (shift, FF); top: setup -554.1 ps (func, SS), hold -26.9 ps (FF) in run 7 (misses) | whole `signoff run` of each level, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress 6 markers and 2 shorts after four capped passes; top 8,101 markers after two in run 7 (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
-| Broadcast fits the top | no global-route overflow | 58 overflows (run 9) and 75 (run 10), all at the channel mouths, on the taller band; with the repeated trunks 140 (run 11), 168 (run 12), 155 (run 13), 198 (run 14), 200 (run 15) and 128 (run 16), in the band's middle (a miss) | [top route](runs/top_route.rst) runs 9 to 16 |
+| Broadcast fits the top | no global-route overflow | 58 overflows (run 9) and 75 (run 10), all at the channel mouths, on the taller band; with the repeated trunks 140 (run 11), 168 (run 12), 155 (run 13), 198 (run 14), 200 (run 15), 128 (run 16) and 130 (run 17), in the band's middle (a miss) | [top route](runs/top_route.rst) runs 9 to 17 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed: slice 57.4%, ingress 65.6% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final` |
@@ -118,18 +118,19 @@ Murphi models outside CI.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- Top timing (runs 11 to 16 in [top route](runs/top_route.rst)): the broadcast into the slices, which missed setup
+- Top timing (runs 11 to 17 in [top route](runs/top_route.rst)): the broadcast into the slices, which missed setup
   by 354 ps at 1,123 landing pins in run 10, now nearly meets it. On run 15's global-route parasitics, on the routed
   partition views, setup fails at 171 endpoints by 74.7 ps at most, the worst at cluster inputs into the ingress,
   whose registers the top clocks ahead of the mean that their budget counts from; clocking the ingress 89 ps later
-  (run 16) moves the miss to lane 7's station clock gates (-129.2 ps). Hold is repaired there to one endpoint
+  (run 16) moves the miss to lane 7's station clock gates (-129.2 ps), and 44 ps later (run 17) gives -69.4 ps over
+  113 endpoints with 130 overflows, but 797 hold endpoints for the route's repair instead of 535. Hold is repaired there to one endpoint
   (-33.2 ps) with 1,722 buffers ahead of the route, where run 13 found 2,138 endpoints at FF (worst -86.3 ps) from
   the ingress into the stations: on run 12's tree the ingress pin is clocked about 264 ps ahead of
   the station registers at both SS and FF (248.5 against about 510 ps, 133.8 against 397.9 ps), while the ingress's
   own tree, which that lead covers at SS, is about half as long at FF. Clocking the ingress later trades that
   against the cluster inputs' own hold, and hold buffers on 2,000 station bits crowd the band. The tree stage's
   in-session repair reads a timing graph that its saved database does not give (hold +2.04 ps against -52.4 ps read
-  again), so the repair is repeated ahead of the global route. The repeated trunks leave 140 to 200 overflows, and
+  again), so the repair is repeated ahead of the global route. The repeated trunks leave 128 to 200 overflows, and
   12 clock pins of the top's free-running registers broke the 320 ps slew limit on run 12's global route.
 - The top has not been routed in detail or signed off since run 7, so its sign-off figures (routing, slack, slew,
   clocks, IR drop 20.6%) and the flat timing are from run 7 on the partitions' previous trees. The grid in the flow
