@@ -381,7 +381,7 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
    * - ``xbar_top``
      - `top route`_ 17, ingress 44 ps later
-     - global route, hold repair running
+     - global route, hold repair stopped
      - -69.4 (global route)
      - -1,772
      - 797 endpoints (FF) before repair

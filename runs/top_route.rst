@@ -680,4 +680,5 @@ Run 17 is run 15 with the ingress pin clocked 44 ps later (``TOP_INGRESS_LEAD_PS
 global route left 130 overflows, and on the route's parasitics setup was -76.4 ps before repair and -69.4 ps after it
 over 113 endpoints (end-point TNS -1.77 ns, against -6.33 ns in run 15), worst lane 7's station clock gate enable, so
 the cluster inputs no longer lead the misses. The route's hold repair then found 797 endpoints (worst -82.5 ps, TNS
--7.39 ns), against 535 in run 15.
+-7.39 ns), against 535 in run 15, and had brought the TNS to -4.61 ns with 483 buffers after 590 iterations (about
+12 minutes), when it was stopped at the end of the working session. The flow keeps the lead of 280 ps.
