@@ -4,7 +4,8 @@ module xbar_bcast_station
   import xbar_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic [PORTS-1:0]          lane_rst_n,
+  input  logic [SLICES-1:0]         slice_rst_n,
   input  logic                      scan_en,
 
   input  logic [PORTS*SLICES-1:0]   in_valid,
@@ -16,14 +17,24 @@ module xbar_bcast_station
   output logic [SLICES-1:0]         out_wake
 );
 
-  // Register the valids and wake
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= '0;
-      out_wake <= '0;
-    end else begin
-      out_valid <= in_valid;
-      out_wake <= in_wake;
+  // Register the valids and wake, each under the reset copy of its slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[slice]) begin
+        out_wake[slice] <= 1'b0;
+      end else begin
+        out_wake[slice] <= in_wake[slice];
+      end
+    end
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      always_ff @(posedge clk) begin
+        if (!slice_rst_n[slice]) begin
+          out_valid[port*SLICES + slice] <= 1'b0;
+        end else begin
+          out_valid[port*SLICES + slice] <= in_valid[port*SLICES + slice];
+        end
+      end
     end
   end
 
@@ -32,7 +43,7 @@ module xbar_bcast_station
     logic load;
     logic [FLIT_W-1:0] payload;
 
-    assign load = (|in_valid[lane*SLICES +: SLICES]) | !rst_n;
+    assign load = (|in_valid[lane*SLICES +: SLICES]) | !lane_rst_n[lane];
 
     for (genvar g = 0; g < FLIT_GATE_GROUPS; g++) begin : g_group
       localparam int LOW = g * GATE_GROUP_W;

@@ -85,7 +85,8 @@ module xbar_top
   logic apb_rst_clk_n;
   logic ingress_rst_n;
   logic [SLICES-1:0] slice_rst_n;
-  logic bcast_rst_n;
+  logic [PORTS-1:0] bcast_lane_rst_n;
+  logic [SLICES-1:0] bcast_slice_rst_n;
   logic credit_rst_n;
   logic counters_rst_n;
   logic regs_rst_n;
@@ -145,8 +146,18 @@ module xbar_top
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    bcast_rst_n <= fabric_rst_n;
+  // The broadcast station takes one copy for each lane's clock gates, which stand under that lane's ingress port, and
+  // one for each slice's valids and wake, which stand near that slice, so that no copy crosses the band
+  for (genvar p = 0; p < PORTS; p++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge clk) begin
+      bcast_lane_rst_n[p] <= fabric_rst_n;
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_station_reset
+    (* keep *) always_ff @(posedge clk) begin
+      bcast_slice_rst_n[s] <= fabric_rst_n;
+    end
   end
 
   (* keep *) always_ff @(posedge clk) begin
@@ -204,7 +215,8 @@ module xbar_top
   // Broadcast station
   xbar_bcast_station u_bcast_station (
     .clk(clk),
-    .rst_n(bcast_rst_n),
+    .lane_rst_n(bcast_lane_rst_n),
+    .slice_rst_n(bcast_slice_rst_n),
     .scan_en(scan_en),
     .in_valid(bcast_valid),
     .in_flit(bcast_flit),
