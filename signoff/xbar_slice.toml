@@ -28,6 +28,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# Block bench at the slice pins, which also taps the clock gates and SRAM macros to check the gate enables and bank select
+[[extra_bench]]
+top = "xbar_slice_tb"
+files = ["tb/xbar_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=fill", "+test=reset"]
+
 # Port budgets of the slice, derived from the top floorplan in the specification (Port budgets of the partitions)
 [[timing.port]]
 name = ["*"]
