@@ -76,10 +76,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/xbar_top/post_cts.tcl
 # Clock chains from the port to the partition pins (post_cts.tcl): a buffer every 60 um, the top registers' mean
 # 240 ps after the slice pins, so that the stations launch about 20 ps ahead of the slices' landing registers at SS,
-# and the ingress pin 280 ps ahead of that mean, so that its registers stay just ahead of it for the cluster inputs
+# and the ingress pin TOP_INGRESS_LEAD_PS ahead of that mean. At 280 ps (top route run 20, signed off at SS and FF)
+# the ingress's outputs into the stations missed hold at FF by up to 54.6 ps (338 endpoints, 2,264 within 150 ps),
+# and the cluster inputs into the ingress missed setup at SS by up to 46.7 ps, while neither the ingress's outputs at
+# SS nor the cluster inputs at FF came within 150 ps of a miss: 60 ps less lead moves both misses to about +6 ps.
 export TOP_CLOCK_CHAIN_UM = 60
 export TOP_SLICE_LEAD_PS = 240
-export TOP_INGRESS_LEAD_PS = 280
+export TOP_INGRESS_LEAD_PS = 220
+# Station valid registers stand this fraction of the way from their ingress pin to their slice pin
+# (post_gp_skip_io.tcl). The slice's landing valid opens a lane clock gate, which its tree clocks early, so the
+# slice needs it 204 ps before the edge at SS, while the stations launch after the slice's pin: halfway, the valids'
+# second cycle missed setup by up to 193 ps (top route run 20) while their first had 120 to 445 ps to spare. About 130
+# ps of the second cycle and 650 ps of the first are left for wire, which puts the register near 0.85.
+export TOP_VALID_FRACTION = 0.85
 # Broadcast repeaters (broadcast.tcl): a BUFx12f every 60 um along each trunk and a small tap above each slice pin
 # (top route run 11). In trials on run 10's tree-stage database, BUFx12f every 60 um left the far slice's landing
 # pins faster than BUFx16f every 80 um or BUFx8 every 50 um.

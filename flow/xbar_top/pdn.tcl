@@ -19,11 +19,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # to leave east-west tracks in the band to the broadcast, while M5 stays at 5.4 um, since the band's rails must reach
 # an M5 strap within 2.7 um (M5 at 10.8 um put the drop at 3.2% in the band's bottom row).
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.096 -pitch 10.8 -offset 5.4
+# M7 takes two pairs of 0.544 um straps every 10.8 um, as much metal as one pair of 1.088 um, since the deck allows
+# M7 640 nm at most (M7.W.2: 59 markers on the 1.088 um straps in 24 of top route run 18's drc windows).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 6.0
 
-# Feed from the bumps on M9, a rail every 50 um, each strap as wide as the bump pads along it
-add_pdn_stripe -grid top -layer M9 -width 20.0 -spacing 5.0 -pitch 50.0 -offset 2.7
+# Feed from the bumps on M9, a rail every 50 um, each rail a group of eight 2 um straps under its pads
+# The deck allows M9 2 um at most (M9.W.5: the single 20 um straps of top route run 20 and earlier broke it). One
+# pattern of sixteen straps 3.125 um apart gives each rail 16 um of metal against 20, and each pad's feed points, 6 um
+# apart across its rail (scripts/power_sources.py), fall within a strap. Separate stripes for each strap lost every
+# second one in pdngen. With the 20 um straps, top route run 20's drop was 1.89% on VDD and 1.54% on VSS, worst at
+# the slices' pins.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 50.0 -offset 15.2 \
+  -nets {VDD VDD VDD VDD VDD VDD VDD VDD VSS VSS VSS VSS VSS VSS VSS VSS}
 
 # Join the layers
 # V6 and V8 cuts get a wider pitch than pdngen's own, which breaks the via spacing rules.

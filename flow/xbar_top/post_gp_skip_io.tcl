@@ -13,12 +13,12 @@ set band_y0 [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu)}]
 set band_y1 [expr {[[$ingress getBBox] yMin] / double($dbu)}]
 set region_y0 [expr {0.5 * ($band_y0 + $band_y1)}]
 
-# Place each station valid register halfway between its ingress pin and its slice's landing pin
+# Place each station valid register TOP_VALID_FRACTION of the way from its ingress pin to its slice's landing pin
 # A valid runs from one lane to one slice, up to 420 um across the band. The placer kept the register near the
 # ingress, which left the whole distance to the station's cycle, whose budget is the smaller one: the slice's landing
 # valid feeds bank select, and the stations launch after the slices' pins are clocked, so slice landing valids failed
-# setup by up to 157 ps on the global route of top route run 11 while the ingress side had slack. Halfway, each
-# cycle takes about 210 um. Regions did not hold them there (top route run 13 found them up to 100 um outside), and
+# setup by up to 157 ps on the global route of top route run 11 while the ingress side had slack. Halfway, as up to
+# top route run 20, they still missed by up to 193 ps there (config.mk). Regions did not hold them there (top route run 13 found them up to 100 um outside), and
 # the macro placer refuses fixed standard cells (MPL-0050), so each register is placed and fixed here, after the
 # first global placement and ahead of the chains' stitching, on a row of the band's upper half, eight rows apart for
 # registers that share a point, and clear of the tap cells.
@@ -70,7 +70,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set inst [lindex $registers 0]
     set from_x [lindex [[$ingress findITerm "bcast_valid\[$index\]"] getAvgXY] 1]
     set to_x [lindex [[[lindex $slices $slice] findITerm "land_valid\[$lane\]"] getAvgXY] 1]
-    set x [expr {$core_x0 + round((0.5 * ($from_x + $to_x) / double($dbu) - $core_x0) / $site_w) * $site_w}]
+    set along [expr {$from_x + $::env(TOP_VALID_FRACTION) * ($to_x - $from_x)}]
+    set x [expr {$core_x0 + round(($along / double($dbu) - $core_x0) / $site_w) * $site_w}]
     set y [expr {$core_y0 + ($valid_row0 + 8 * ($index % 8)) * $row_h}]
     set orient R0
     foreach candidate [$block getRows] {
@@ -87,7 +88,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     incr placed
   }
 }
-puts "post_gp: $placed station valid registers fixed halfway between their ingress and slice pins"
+puts "post_gp: $placed station valid registers fixed at $::env(TOP_VALID_FRACTION) of the way from their ingress to their slice pins"
 
 # Place the settings registers beside the ingress pins that they drive
 # port_enable and settings_valid leave the APB block at the west edge for the ingress's pins along the strip, up to
