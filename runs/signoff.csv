@@ -35,3 +35,22 @@ xbar_slice,setup_slack_ns,-0.029767
 xbar_slice,synth_cells,12806
 xbar_slice,timed_endpoints,14440
 xbar_slice,wire_length_um,345420
+xbar_top,bench_accept_to_port_cycles,6
+xbar_top,bench_credit_return_cycles,5
+xbar_top,bench_cycles,14101
+xbar_top,bench_flits_per_cycle,3.97
+xbar_top,bench_idle_end_ns,2852.54
+xbar_top,bench_idle_start_ns,125.542
+xbar_top,cell_area_um2,7034.09
+xbar_top,core_area_um2,126484
+xbar_top,die_area_um2,128158
+xbar_top,excepted_endpoints,336
+xbar_top,exceptions,14
+xbar_top,hold_slack_ns,-0.054639
+xbar_top,max_delays_ns,0.909
+xbar_top,period_ns,0.909
+xbar_top,power_mw,252.006
+xbar_top,setup_slack_ns,-0.193025
+xbar_top,synth_cells,7272
+xbar_top,timed_endpoints,36884
+xbar_top,wire_length_um,1.54152e+06
