@@ -122,3 +122,28 @@ still survives. sign-off's own notes give the design's own bench alone 83.3% ove
 control logic, and say that the design's own bench alone is what binds at a release, so a release run would still
 fail the ingress's mutants check. The pending row for it was taken out, since a run that is not a release now passes
 under it and asks for its removal.
+
+Slice block bench
+=================
+
+The slice's five survivors only open its clock gates more often or change the bank that takes an entry, which the
+top bench cannot see at the slice's pins. ``tb/xbar_slice_tb.sv`` drives the slice alone, checks every output in
+every cycle against its own model of the slice, and taps the kit's clock gate cell and the two SRAM models to check
+the root gate enable (including the hold count after the last activity), each lane and drain gate enable, every test
+enable against ``scan_en``, and that each landed flit is written at the next edge into a least-full bank that is not
+being read. The taps find their role from their own instance names, so the same bench runs on the flattened mutant
+netlists, and a run fails if it does not find 82 gates and 8 macros. Three runs (``traffic``, ``fill``, ``reset``)
+stand in ``signoff/xbar_slice.toml`` as an ``[[extra_bench]]``.
+
+``signoff run signoff/xbar_slice.toml --only lock,design,bench,coverage,mutants`` (run ``slicebench_3``, two jobs)
+passes lock, design, bench and coverage (100% of lines and branches), and the mutants check catches 28 of 30 over all
+modules (26 needed) and 20 of 20 in control logic, against 25 of 30 and 15 of 20 with the top bench alone. Survivors
+4, 7, 15, 94, 96, 100, 101 and 108 are caught. The pending row for the slice's mutants was taken out.
+
+Numbers 26 and 28 still survive. Both only change which of two equally full banks wins a tie, and the specification
+gives no tie rule (least-full, read bank excluded), so no bench written from it can tell them apart. As at the
+ingress, sign-off says that only the design's own bench binds at a release, where the slice would still fail.
+
+The bench was seen to fail on a bad input: with the hold count set to 5 instead of 4 in a scratch copy, all three
+runs fail (``BENCH FAIL: root gate enable is 0, expected 1``), and run by hand on the mutated netlists of slice_whole9
+each of the eight caught mutants fails a run while the unmutated netlist passes.
