@@ -32,28 +32,30 @@ set_load 10 [get_ports in*_credit]
 set outside [at_mean_arrival clk]
 
 # Cluster links, whose top ports sit right above the strip
+# The minimum is negative, because the earliest cluster bit reaches the strip before its registers' mean clock in
+# the flat run of the routed top.
 set cluster_inputs [get_ports {in*_valid in*_flit[*]}]
-set_input_delay {*}$outside -max 465 $cluster_inputs
-set_input_delay {*}$outside -min 0 $cluster_inputs
-set_output_delay {*}$outside -max 465 [get_ports in*_credit]
+set_input_delay {*}$outside -max 515 $cluster_inputs
+set_input_delay {*}$outside -min -20 $cluster_inputs
+set_output_delay {*}$outside -max 475 [get_ports in*_credit]
 set_output_delay {*}$outside -min 0 [get_ports in*_credit]
 
 # Broadcast to the stations right below the strip
 set station_outputs [get_ports {bcast_valid[*] bcast_flit[*] bcast_wake[*]}]
-set_output_delay {*}$outside -max 200 $station_outputs
+set_output_delay {*}$outside -max 425 $station_outputs
 set_output_delay {*}$outside -min 0 $station_outputs
 
 # Slice credits from the credit station
-set_input_delay {*}$outside -max 100 [get_ports {slice_credit[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {slice_credit[*]}]
+set_input_delay {*}$outside -max 430 [get_ports {slice_credit[*]}]
+set_input_delay {*}$outside -min 125 [get_ports {slice_credit[*]}]
 
 # Settings and reset from top registers, up to half the die away
 set control_inputs [get_ports {port_enable[*] settings_valid rst_n}]
-set_input_delay {*}$outside -max 300 $control_inputs
-set_input_delay {*}$outside -min 20 $control_inputs
+set_input_delay {*}$outside -max 460 $control_inputs
+set_input_delay {*}$outside -min 125 $control_inputs
 
 # Accept pulses to the counters
-set_output_delay {*}$outside -max 400 [get_ports {accept[*]}]
+set_output_delay {*}$outside -max 200 [get_ports {accept[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {accept[*]}]
 
 # Scan, from the top's scan ports on the east edge, at 43% of the period

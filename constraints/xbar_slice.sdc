@@ -54,24 +54,27 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Broadcast lanes and wake from the stations in the top
-# The minimum is met by padding in the top, so that no slice copy pays for hold repair at its inputs.
+# The top pads its short branches up to the minimum and the slice repairs its hold down to it, because neither
+# closes the gap that the flat run of the routed top showed on its own.
 set lane_inputs [get_ports {land_valid* land_flit* wake}]
-set_input_delay {*}$outside -max 300 $lane_inputs
-set_input_delay {*}$outside -min 70 $lane_inputs
+set_input_delay {*}$outside -max 585 $lane_inputs
+set_input_delay {*}$outside -min 30 $lane_inputs
 
 # Reset from the instance's reset register in the top
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
+set_input_delay {*}$outside -max 570 [get_ports rst_n]
+set_input_delay {*}$outside -min 125 [get_ports rst_n]
 
 # Credit to the credit station
-set_output_delay {*}$outside -max 150 [get_ports credit_return]
+set_output_delay {*}$outside -max 425 [get_ports credit_return]
 set_output_delay {*}$outside -min 0 [get_ports credit_return]
 
 # L2 link, whose top ports sit right below the slice
-set_input_delay {*}$outside -max 375 [get_ports out_credit]
-set_input_delay {*}$outside -min 0 [get_ports out_credit]
+# The credit's minimum is negative, because it reaches the slice before its registers' mean clock in the flat run of
+# the routed top.
+set_input_delay {*}$outside -max 470 [get_ports out_credit]
+set_input_delay {*}$outside -min -45 [get_ports out_credit]
 set l2_outputs [get_ports {out_valid out_flit*}]
-set_output_delay {*}$outside -max 375 $l2_outputs
+set_output_delay {*}$outside -max 440 $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
 
 # Scan, from the top's scan ports on the east edge, at 43% of the period in either mode

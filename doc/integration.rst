@@ -166,4 +166,6 @@ and the project's README will say so.
      - ``xbar_top_func.sdc``, ``xbar_top_shift.sdc``, ``xbar_slice_func.sdc``, ``xbar_slice_shift.sdc``
      - the constraints by mode for the top and the slice constraint set
 
-The final port budgets of both partitions, before and after the rebudget, are recorded with the run that set them.
+The port budgets of both partitions were set again from flat timing of top route run 20, and the first and the new
+budgets are given side by side with that run in the *Opotiki-XBAR specification* (section Port budgets of the
+partitions). The committed constraints of both partitions carry the new budgets.

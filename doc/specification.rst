@@ -737,11 +737,256 @@ minimum of 0, and those that come from a top register a minimum of 20 ps (clock 
 shift mode the scan ports of both partitions get 4.3 ns of the 10 ns period, which is the top's 40% and up to 540 um
 of flight.
 
-These are first budgets. Flat timing with extracted parasitics across both routed levels has been run once (the top
-route record, run 7), and it misses setup by up to 876 ps at SS on the broadcast into the slices. That figure comes
-from routed broadcast wires that no repair followed, not from a flight that the top can reach, so the partitions
-have not been rebudgeted from it yet. The rebudget follows the first flat run on a repaired top, and the budgets
-before and after are recorded with that run.
+These are the first budgets. Flat timing of top route run 7 missed setup by up to 876 ps on the broadcast into the
+slices, from routed wires that no repair followed, so the partitions were not rebudgeted from it.
+
+Rebudget
+--------
+
+The budgets were set again once, from flat timing of top route run 20. That top is routed and was repaired up to its
+global route, and the run reads the final netlist and extracted parasitics of every level (the slice's for each copy).
+The run itself misses setup by 221.1 ps at SS (into slice 3's lane gates) and hold by 70.1 ps at FF (the ingress's
+accept outputs into the top), and the clock reaches the registers at up to 712.4 ps at SS with a spread of 182.8 ps.
+You repeat the measurement with the following command.
+
+.. code-block:: text
+
+   make flat-timing FLAT_STAGE=final FLAT_BUDGETS=1 FLAT_WORK=build/rebudget/flat \
+     FLAT_TOP_NETLIST=build/top20/results/asap7/xbar_top/base/6_final.v \
+     FLAT_TOP_SPEF=build/top20/results/asap7/xbar_top/base/6_final.spef
+
+With ``FLAT_BUDGETS=1`` each func session sources ``scripts/port_budgets.tcl``, which prints the outside delay of
+every port group in the tables above. It fails when a port name matches no pin, when a partition port is in no group,
+or when a partition has no groups, and ``make port-budgets-negative`` checks that a stale port name fails it. The
+delay is taken as the partition sees it, with the 5% derates of both levels. For an input it is the latest arrival at
+the cells behind the pin, less the mean clock arrival at the registers of that copy (the registers that
+``at_mean_arrival`` counts in the partition). For an output it is 909 - 27 ps less the pin's required time after the
+same mean. The maximum is taken at SS and the minimum at FF, and the slice's figure is the worst of its four copies.
+The rows for each copy and port are in ``build/rebudget/flat/reports/port_budgets_func_slow.txt`` and
+``port_budgets_func_fast.txt``.
+
+Each new budget is the measured delay with a margin of 30 ps, rounded to 5 ps (a maximum up, a minimum down). The
+margin is the loss that the partitions' timing ECO measured between a repair on estimated wires and the routed
+extraction (27 ps at the slice, 29 ps at the ingress), because the top also repairs these wires on the estimate of
+its global route. Where that leaves a partition too little, the budget splits the shortfall, as described below. The
+partition keeps 909 - 27 - budget, as before.
+
+.. list-table:: Slice, func mode, rebudget
+   :header-rows: 1
+   :widths: 28 8 16 18 16 14
+
+   * - Port group
+     - Dir
+     - First budget (ps)
+     - Measured outside (ps)
+     - New budget (ps)
+     - Slice keeps (ps)
+   * - ``land_valid``, ``land_flit``, ``wake``
+     - in
+     - 300, minimum 70
+     - 803.3, minimum 37.0
+     - 585, minimum 30
+     - 297
+   * - ``credit_return``
+     - out
+     - 150
+     - 392.4
+     - 425
+     - 457
+   * - ``out_valid``, ``out_flit``
+     - out
+     - 375
+     - 409.2
+     - 440
+     - 442
+   * - ``out_credit``
+     - in
+     - 375, minimum 0
+     - 436.1, minimum -33.3
+     - 470, minimum -45
+     - 412
+   * - ``rst_n``
+     - in
+     - 300, minimum 20
+     - 537.1, minimum 157.6
+     - 570, minimum 125
+     - 312
+
+.. list-table:: Ingress, func mode, rebudget
+   :header-rows: 1
+   :widths: 28 8 16 18 16 14
+
+   * - Port group
+     - Dir
+     - First budget (ps)
+     - Measured outside (ps)
+     - New budget (ps)
+     - Ingress keeps (ps)
+   * - ``in<p>_valid``, ``in<p>_flit``
+     - in
+     - 465, minimum 0
+     - 539.4, minimum -8.4
+     - 515, minimum -20
+     - 367
+   * - ``in<p>_credit``
+     - out
+     - 465
+     - 440.9
+     - 475
+     - 407
+   * - ``bcast_valid``, ``bcast_flit``, ``bcast_wake``
+     - out
+     - 200
+     - 478.7
+     - 425
+     - 457
+   * - ``slice_credit``
+     - in
+     - 100, minimum 20
+     - 445.5, minimum 159.0
+     - 430, minimum 125
+     - 452
+   * - ``port_enable``, ``settings_valid``, ``rst_n``
+     - in
+     - 300, minimum 20
+     - 542.5, minimum 158.2
+     - 460, minimum 125
+     - 422
+   * - ``accept``
+     - out
+     - 400
+     - 166.1
+     - 200
+     - 682
+
+The slice's lanes are the largest change. Their latest arrival is a flit bit at slice 3 (``land_flit[107]``), and
+the worst valid into slice 3's lane gates launches from a station register whose clock arrives 746.7 ps after the
+edge (the run's crossing report), while slice 3's registers average 552.4 ps. At FF the earliest L2 credit and
+cluster bit reach the pins before the copy's mean, so those minima are now negative, and the lanes arrive 37.0 ps
+after the mean against the first minimum of 70. Two output groups need slightly more at FF than at SS (456.3 ps at
+``in<p>_credit`` and 413.5 ps at ``out_valid``), which the new budgets still cover.
+
+Eight of the measured figures leave a partition less than its routed layout needs. The need was found by signing off
+each partition against the measured delays with margin, before any split (``signoff run -j 2 ... --only sdc,slack``,
+output ``build/rebudget/slice_1`` and ``build/rebudget/ingress_1``). A partition's limit is the budget at which the
+worst path of the group has no slack at any corner, which follows from that run's endpoint table
+(``timing/func/CORNER/sta.tsv``). Neither level has been repaired against these figures, so each shortfall is split
+evenly, and the budget lies half-way between the top's figure and the partition's limit, rounded to 5 ps. The top
+must then bring its delay to the budget less the margin (for a minimum, pad up to the budget plus the margin), and
+the partition must repair its part to fit what it keeps.
+
+.. list-table:: Shortfalls and split budgets
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Group
+     - Measured with margin (ps)
+     - Partition's limit (ps)
+     - Shortfall (ps)
+     - Budget (ps)
+   * - slice lanes, maximum
+     - 833.3
+     - 337.4 (``land_valid[0]`` to a lane gate's enable)
+     - 495.9
+     - 585
+   * - slice lanes, minimum
+     - 7.0
+     - 51.6 (``land_flit[270]`` to its landing register, SS)
+     - 44.6
+     - 30
+   * - slice ``out_credit``, minimum
+     - -63.3
+     - -24.9 (to the drain's credit register, FF)
+     - 38.4
+     - -45
+   * - ingress cluster inputs, maximum
+     - 569.4
+     - 461.7 (``in7_flit[277]`` to the port's arrival register)
+     - 107.7
+     - 515
+   * - ingress cluster inputs, minimum
+     - -38.4
+     - -6.5 (``in4_valid`` to the tail pointer, FF)
+     - 31.9
+     - -20
+   * - ingress broadcast, maximum
+     - 508.7
+     - 342.5 (lane 7's valid register to ``bcast_valid[30]``)
+     - 166.2
+     - 425
+   * - ingress ``slice_credit``, maximum
+     - 475.5
+     - 380.6 (``slice_credit[1]`` to an arbiter's credit counter)
+     - 94.9
+     - 430
+   * - ingress settings and reset, maximum
+     - 572.5
+     - 344.0 (``settings_valid`` to a port's owed count)
+     - 228.5
+     - 460
+
+The partitions were then signed off against the new budgets (``--only sdc,slack``, output ``build/rebudget/slice_2``
+and ``build/rebudget/ingress_2``). The sdc check passes in both. The table gives the worst slack of each group over the
+func corners, from the endpoint table of that run. The split groups miss by about half of their shortfall, since the
+budgets are rounded, and the other groups keep positive slack.
+
+.. list-table:: Partition slack against the new budgets, func mode
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Partition
+     - Port group
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - slice
+     - ``land_valid``, ``land_flit``, ``wake``
+     - -247.6
+     - -21.6
+   * - slice
+     - ``credit_return``
+     - 201.7
+     - 95.6
+   * - slice
+     - ``out_valid``, ``out_flit``
+     - 156.3
+     - 51.3
+   * - slice
+     - ``out_credit``
+     - 199.9
+     - -20.1
+   * - slice
+     - ``rst_n``
+     - 134.0
+     - 139.6
+   * - ingress
+     - ``in<p>_valid``, ``in<p>_flit``
+     - -53.3
+     - -13.5
+   * - ingress
+     - ``in<p>_credit``
+     - 51.9
+     - 86.5
+   * - ingress
+     - ``bcast_valid``, ``bcast_flit``, ``bcast_wake``
+     - -82.5
+     - 40.4
+   * - ingress
+     - ``slice_credit``
+     - -49.4
+     - 137.8
+   * - ingress
+     - ``port_enable``, ``settings_valid``, ``rst_n``
+     - -116.0
+     - 134.5
+   * - ingress
+     - ``accept``
+     - 383.9
+     - 73.0
+
+The worst setup paths that no port budget sets are unchanged (-29.8 ps into the slice's SRAM write words and -17.7 ps
+from the ingress's arrival heads). The constraints and the sign-off configurations of both partitions carry the new
+budgets. The slice's constraints hold one set of functional budgets for both modes, so its shift mode takes them too.
+The ingress's shift budgets and the scan budgets of both partitions are unchanged.
 
 Cell counts
 ===========

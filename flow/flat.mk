@@ -78,6 +78,19 @@ flat-timing-negative: $(if $(filter place,$(FLAT_STAGE)),flat-views)
 	tail -1 $(FLAT_WORK)/negative/flat_timing.log
 	@echo "flat-timing-negative: failed as expected"
 
+# Check that the port budget measurement fails when a group names a port that the slice does not have
+.PHONY: port-budgets-negative
+port-budgets-negative: $(if $(filter place,$(FLAT_STAGE)),flat-views)
+	mkdir -p $(FLAT_WORK)/budgets_negative
+	if $(FLAT_TIMING_ENV) FLAT_WORK=$(FLAT_WORK)/budgets_negative FLAT_MODES=func FLAT_CORNERS=slow FLAT_BUDGETS=1 \
+	  FLAT_BUDGET_EDIT=$(PROJECT_ROOT)/tests/cases/port_budgets_stale_port.tcl $(PROJECT_ROOT)/scripts/flat_timing.sh \
+	  > $(FLAT_WORK)/budgets_negative/flat_timing.log 2>&1; then \
+	  echo "port-budgets-negative: flat timing passed a stale port group"; exit 1; \
+	fi
+	grep "^port_budgets: FAIL .*matches no pin" $(FLAT_WORK)/budgets_negative/logs/func_slow.log
+	tail -1 $(FLAT_WORK)/budgets_negative/flat_timing.log
+	@echo "port-budgets-negative: failed as expected"
+
 # Chain count from SCAN_CHAINS of xbar_pkg
 SCAN_FLUSH_TOP_ENV = FLUSH_SCAN_CHAINS=78 \
   FLUSH_TOP_ODB=$(top_RESULTS)/$(FLUSH_STAGE_ODB) FLUSH_INGRESS_ODB=$(ingress_RESULTS)/$(FLUSH_STAGE_ODB) \

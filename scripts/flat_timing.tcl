@@ -189,6 +189,14 @@ foreach {instance module} $partitions {
   }
 }
 
+# Measure the outside delays at the partition pins when asked, while the derates still apply
+if {$mode eq "func" && [info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
+  if {[catch {source scripts/port_budgets.tcl} message]} {
+    puts "port_budgets: FAIL $message"
+    lappend failed "port budgets: $message"
+  }
+}
+
 # Measure the clock arrivals without the derates that the timing above includes, and judge them in func mode
 puts "flat_timing: clock arrivals"
 unset_timing_derate

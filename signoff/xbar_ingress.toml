@@ -20,7 +20,7 @@ sdc = ["constraints/xbar_ingress_func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_ingress_shift.sdc"]
 
-# Port budgets of the ingress, derived from the top floorplan in the specification (Port budgets of the partitions)
+# Port budgets of the ingress, rebudgeted from flat timing in the specification (Port budgets of the partitions)
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -29,33 +29,33 @@ load_ff = 5.0
 [[timing.port]]
 name = ["in*_valid", "in*_flit*"]
 modes = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [-0.020, 0.515]
 
 [[timing.port]]
 name = ["in*_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.465]
+output_ns = [0.0, 0.475]
 load_ff = 10.0
 
 [[timing.port]]
 name = ["bcast_*"]
 modes = ["func"]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = ["slice_credit*"]
 modes = ["func"]
-input_ns = [0.02, 0.100]
+input_ns = [0.125, 0.430]
 
 [[timing.port]]
 name = ["port_enable*", "settings_valid", "rst_n"]
 modes = ["func"]
-input_ns = [0.02, 0.300]
+input_ns = [0.125, 0.460]
 
 [[timing.port]]
 name = ["accept*"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_*"]

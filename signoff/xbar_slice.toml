@@ -34,7 +34,7 @@ top = "xbar_slice_tb"
 files = ["tb/xbar_slice_tb.sv"]
 plusargs = ["+test=traffic", "+test=fill", "+test=reset"]
 
-# Port budgets of the slice, derived from the top floorplan in the specification (Port budgets of the partitions)
+# Port budgets of the slice, rebudgeted from flat timing in the specification (Port budgets of the partitions)
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -42,23 +42,23 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["land_*", "wake"]
-input_ns = [0.07, 0.300]
+input_ns = [0.030, 0.585]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.02, 0.300]
+input_ns = [0.125, 0.570]
 
 [[timing.port]]
 name = ["credit_return"]
-output_ns = [0.0, 0.150]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = ["out_credit"]
-input_ns = [0.0, 0.375]
+input_ns = [-0.045, 0.470]
 
 [[timing.port]]
 name = ["out_valid", "out_flit*"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = ["scan_*"]
