@@ -39,3 +39,4 @@ endef
 
 $(eval $(call ECO,slice))
 $(eval $(call ECO,ingress))
+$(eval $(call ECO,top))
