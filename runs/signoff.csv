@@ -28,10 +28,10 @@ xbar_slice,core_area_um2,16748.7
 xbar_slice,die_area_um2,17320.3
 xbar_slice,excepted_endpoints,0
 xbar_slice,exceptions,2
-xbar_slice,hold_slack_ns,0.005991
+xbar_slice,hold_slack_ns,-0.021577
 xbar_slice,period_ns,0.909
 xbar_slice,power_mw,48.6516
-xbar_slice,setup_slack_ns,-0.029767
+xbar_slice,setup_slack_ns,-0.247601
 xbar_slice,synth_cells,12806
 xbar_slice,timed_endpoints,14440
 xbar_slice,wire_length_um,345420
@@ -41,16 +41,16 @@ xbar_top,bench_cycles,14101
 xbar_top,bench_flits_per_cycle,3.97
 xbar_top,bench_idle_end_ns,2852.54
 xbar_top,bench_idle_start_ns,125.542
-xbar_top,cell_area_um2,7034.09
+xbar_top,cell_area_um2,6751.98
 xbar_top,core_area_um2,126484
 xbar_top,die_area_um2,128158
 xbar_top,excepted_endpoints,336
 xbar_top,exceptions,14
-xbar_top,hold_slack_ns,-0.054639
+xbar_top,hold_slack_ns,-0.026914
 xbar_top,max_delays_ns,0.909
 xbar_top,period_ns,0.909
-xbar_top,power_mw,252.006
-xbar_top,setup_slack_ns,-0.193025
-xbar_top,synth_cells,7272
-xbar_top,timed_endpoints,36884
-xbar_top,wire_length_um,1.54152e+06
+xbar_top,power_mw,251.256
+xbar_top,setup_slack_ns,-0.120052
+xbar_top,synth_cells,7247
+xbar_top,timed_endpoints,36928
+xbar_top,wire_length_um,1.52502e+06

@@ -3,6 +3,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# Read the level's constraints again, so that the repair works to the budgets they give now
+# The stage's SDC holds the budgets of the level's own build, and a rebudget changes only the committed file.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Rename cells that share a net's name, as the final stage does, since the SPEF reader takes that net's nodes for pins
