@@ -415,6 +415,33 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - ``xbar_top``
+     - `top route`_ 20, five capped router passes
+     - GDS, whole sign-off
+     - -193.0
+     - -2,175
+     - -54.6 (FF, 338 endpoints)
+     - 0
+     - 925
+     - 7,034 (cells)
+   * - ``xbar_top``
+     - `top route`_ 21, reset copies, grid within the deck's widths, valids near the slices, ingress lead 220 ps
+     - global route
+     - -170.4 (global route)
+     - -
+     - -59.5 (FF)
+     - 0
+     - -
+     - -
+   * - ``xbar_top``
+     - `top route`_ 21, five capped router passes and the timing ECO
+     - GDS, whole sign-off
+     - -120.1
+     - -977
+     - -19.4 (FF, 1,594 endpoints)
+     - 0
+     - 99
+     - 6,752 (cells)
    * - ``xbar_slice``
      - `partition ECO`_ 3, margin 30 ps, five passes
      - GDS, whole sign-off
