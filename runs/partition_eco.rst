@@ -180,3 +180,28 @@ before. Both results were finished and given their views (``make slice-final sli
 ingress-views``) and now stand as the partitions' results, so ``make signoff`` runs the ECO between each partition's
 route and its final stage. The slice's abstract changed only in its obstruction outline (0.037 to 111.539 um in x on
 M1 to M6, against 0.085 to 111.251 um), and the top route that started before the ECO's views read the earlier one.
+
+Whole runs against the new budgets
+==================================
+
+After the rebudget from flat timing of top route run 20 (specification, section Port budgets of the partitions), both
+routed partitions were signed off whole again on the same databases, since the top RTL change that gave the
+broadcast station its reset copies had made their earlier runs stale for the top's levels check
+(``signoff run -j 3 ... --record``, runs ``slice_whole10`` and ``ingress_whole10``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_slice (not signed off): 26 passed; open: slack
+     setup/func/SS: -0.2476 ns, land_valid[0] to u_landing.g_lane[0].g_group[3].u_lane_gate.u_icg/ENA; 112 of 6926 endpoints miss
+     hold/func/FF: -0.020054 ns, out_credit to u_drain.credit_in$_SDFF_PN0_/D; 853 of 6926 endpoints miss
+   SIGNOFF OPEN xbar_ingress (not signed off): 23 passed; open: routing, lvs, slack
+     setup/func/SS: -0.116 ns, settings_valid to g_port[1].u_port.owed[0]$_SDFF_PN0_/D; 294 of 23734 endpoints miss
+     output_setup/func/SS: -0.082536 ns, u_broadcast.g_lane[7].lane_valid[2]$_SDFF_PN0_/QN to bcast_valid[30]
+     hold/func/FF: -0.013496 ns, in4_valid to g_port[4].u_port.tail_pointer[0]$_SDFF_PN0_/D; 1181 of 23734 endpoints miss
+
+The slice's mutants check now passes with its block bench (28 of 30), and everything but slack passes at the slice.
+The new misses are the budgets' own: the slice's landing valids reach its lane clock gates' enables, which its tree
+clocks early, and the new 585 ps input budget leaves the slice 297 ps for that; the ingress's broadcast valids leave
+its register through an INVx1 and two buffers (527 ps from the register's clock pin), which the first budget of 200
+ps had never asked to be faster. The ingress's drop is 0.285% and 0.281%, and with the top's (top_whole21) and the
+slice's the sum per rail is 2.34% on VDD and 2.17% on VSS.

@@ -48,7 +48,7 @@ markers on run 20 ([top route](runs/top_route.rst), runs 20 and 21). Its IR drop
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21: top 1.74% on VDD and 1.57% on VSS; on run 20 the top's 1.89% and 1.54% with the slice's 0.600% and 0.596% summed to 2.49% and 2.14% (passes) | whole `signoff run` of each level, `make ir-drop-sum`, [power grids](runs/power_grids.rst) |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole `signoff run` of each level (top_whole21, slice_whole10, ingress_whole10), `make ir-drop-sum`, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
