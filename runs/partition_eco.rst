@@ -205,3 +205,35 @@ clocks early, and the new 585 ps input budget leaves the slice 297 ps for that; 
 its register through an INVx1 and two buffers (527 ps from the register's clock pin), which the first budget of 200
 ps had never asked to be faster. The ingress's drop is 0.285% and 0.281%, and with the top's (top_whole21) and the
 slice's the sum per rail is 2.34% on VDD and 2.17% on VSS.
+
+Ingress ECO 4, to the new budgets
+=================================
+
+The timing ECO now reads the level's committed constraints after the stage's own SDC, so that it repairs to the
+budgets in force (``flow/common/eco.tcl``). On the ingress's router database it read setup -118.0 ps against the new
+budgets before the repair (the sign-off run gave -116.0 ps), and repaired to -51.1 ps on the estimate by changing
+4,467 nets. Routed again, the ECO left setup at -53.5 ps and hold at +20.0 ps at SS, but the router could not clear the
+new cells' wires in the strip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Route of ECO 4
+     - Passes
+     - Router violations
+     - Minutes
+   * - ``make ingress-eco`` (default)
+     - 5
+     - 264
+     - 16
+   * - ``make ingress-eco ECO_ROUTE_PASSES=9``
+     - 10
+     - 263 (4,203, 532, 486, 276, 264, then 263 in every pass)
+     - 17
+
+167 of the 263 are shorts between signal nets on M2, spread along the whole strip, with end-of-line keep-outs and
+spacings on M2 to M5 for the rest. ECO 3 had left 2. ECO 4 was not adopted: the ingress's final database and views
+stay those of ECO 3, and its router database (``5_route.odb`` in the build folder) holds ECO 4's result, which a
+later ``make ingress-final`` would pick up. A repair that touches fewer nets, such as the broadcast outputs and
+settings inputs alone, or a strip with more room for the M2 wires, was not tried.

@@ -120,8 +120,9 @@ Murphi models outside CI.
 - Partition budgets: the rebudget from flat timing of top route run 20 gave the partitions budgets that their routed
   layouts, built on the first budgets, do not meet. The slice needs its landing valids 247.6 ps sooner at its lane
   clock gates, the ingress its settings inputs 116.0 ps and its broadcast outputs 82.5 ps sooner, and both miss hold
-  against the new minimums by up to 21.6 ps. Neither partition has been repaired to them yet. The timing ECO now
-  reads each level's committed constraints again (`flow/common/eco.tcl`), so `make ingress-eco` repairs to them.
+  against the new minimums by up to 21.6 ps. The timing ECO now reads each level's committed constraints again
+  (`flow/common/eco.tcl`). On the ingress it repaired to -53.5 ps against them, but its route left 263 violations in
+  the strip after ten passes, against 2, so it was not adopted ([partition ECO](runs/partition_eco.rst), ECO 4).
   Inside, the slice still misses setup by 29.8 ps from bank select into the data SRAMs' write words, and the ingress
   by 17.7 ps, with 2 router markers and 1 short.
 - Top timing (top route run 21 after its ECO): lane 7's station clock gates miss setup by 120.1 ps, because their
