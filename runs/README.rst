@@ -460,6 +460,33 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - 2
      - 6,898 (cells)
+   * - ``xbar_slice``
+     - `partition ECO`_ 3 signed off against the new budgets (slice_whole10)
+     - GDS, whole sign-off
+     - -247.6
+     - -8,623
+     - -21.6 (SS, 994 endpoints)
+     - -
+     - 0
+     - 3,020 (cells)
+   * - ``xbar_ingress``
+     - `partition ECO`_ 3 signed off against the new budgets (ingress_whole10)
+     - GDS, whole sign-off
+     - -116.0
+     - -3,412
+     - -13.5 (FF, 1,181 endpoints)
+     - -
+     - 2
+     - 6,898 (cells)
+   * - ``xbar_ingress``
+     - `partition ECO`_ 4, repair to the new budgets, not adopted
+     - ECO route
+     - -53.5 (ECO extraction)
+     - -1,925
+     - +20.0
+     - -
+     - 263 (router)
+     - -
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
