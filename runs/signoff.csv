@@ -10,10 +10,10 @@ xbar_ingress,core_area_um2,10545.4
 xbar_ingress,die_area_um2,11734.2
 xbar_ingress,excepted_endpoints,0
 xbar_ingress,exceptions,2
-xbar_ingress,hold_slack_ns,-0.007682
+xbar_ingress,hold_slack_ns,-0.013496
 xbar_ingress,period_ns,0.909
 xbar_ingress,power_mw,16.9737
-xbar_ingress,setup_slack_ns,-0.017692
+xbar_ingress,setup_slack_ns,-0.116004
 xbar_ingress,synth_cells,32895
 xbar_ingress,timed_endpoints,52166
 xbar_ingress,wire_length_um,227394
