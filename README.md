@@ -97,6 +97,7 @@ it failing on a bad input:
 | `flat-timing` | setup and hold across the hierarchy in `sta`, by mode and corner, with insertion delay and skew over every register (`FLAT_STAGE=final` for the routed levels) |
 | `scan-flush-slice`, `scan-flush-ingress`, `scan-flush-top` | a pattern shifted through every chain of a level's netlist, with the longest chain against 400 flops |
 | `idle-power-slice`, `idle-power-ingress`, `idle-power-top` | standard-cell power of the idle run against the workload run |
+| `flat-timing FLAT_BUDGETS=1` | the delay outside each partition port group, measured in the flat sessions against the partition's own port-register mean (`scripts/port_budgets.tcl`, negative target `port-budgets-negative`) |
 | `ir-drop-sum` | the top's and the worst partition's static drop per rail, from the whole sign-off runs |
 | `utilization-slice`, `utilization-ingress` | placed and final utilization, and the outline that gives the target |
 | `vt-share`, `channel-width`, `reset-xcheck` | SLVT share, channels between slices, control outputs after reset in four states |
