@@ -12,6 +12,14 @@ ECO_SETUP_MARGIN ?= 30
 # Iteration caps of setup and hold repair
 ECO_SETUP_ITERATIONS ?= 600
 ECO_HOLD_ITERATIONS ?= 400
+# 0 leaves hold unrepaired, for a setup repair that changes few nets
+ECO_HOLD ?= 1
+# The partitions' hold misses lie on their lane and cluster inputs against budget minima (specification, Port budgets
+# of the partitions), where one buffer goes on almost every bit: at the ingress such a repair made 4,467 nets to route
+# again and left 263 router violations (ECO 4), and at the slice it stopped at the cap of 10% more cells with 2,097
+# hold buffers (ECO 4's first try). Their ECOs repair setup and slew only; hold stays open at both.
+ingress_ECO_HOLD = 0
+slice_ECO_HOLD = 0
 
 # Clock buffers to move toward their registers and size up, and the size they take
 # At the ingress these four drive the 57 entry clock pins over the 60 ps clock slew limit at TT (sign-off run
@@ -22,6 +30,14 @@ ECO_CLOCK_BUFFER_MASTER ?= BUFx16f_ASAP7_75t_L
 # Inputs whose hold budget is zero in the scan shift mode but not in the functional constraints
 ingress_ECO_HOLD_ZERO_INPUTS = port_enable[*] settings_valid rst_n slice_credit[*]
 
+# The top's ingress clock pin, earlier by three LVT delay buffers taken out of its chain and three more made RVT
+# Against top route run 21 with the ingress's fifth ECO, the cluster inputs kept 50.1 ps of setup at SS and missed
+# hold at FF by 36.2 ps, while a delay buffer moves the pin about 24.7 ps at SS and 15.5 ps at FF (an RVT one 31.3
+# and 17.8 ps, from the Liberty tables): this takes about 54 ps at SS and 39 ps at FF off the pin, for about -4 ps of
+# setup and +3 ps of hold there (make top-ingress-margins). The broadcast's hold into the stations then needs the
+# top's hold repair.
+top_ECO_CHAIN = u_ingress_clock_delay* 3 3 BUFx12_ASAP7_75t_R
+
 # Repair the routed level and hand the result to the final stage as 5_route.odb
 # The router's own database (5_3_fillcell.odb) stays, so that every run of the ECO starts from it.
 define ECO
@@ -30,9 +46,9 @@ $(1)-eco:
 	rm -f $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_RUN) ECO_STEP=extract RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$$($(1)_RUN) ECO_STEP=repair ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) \
+	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_HOLD=$$(or $$($(1)_ECO_HOLD),$(ECO_HOLD)) \
 	  ECO_CLOCK_BUFFERS="$$($(1)_ECO_CLOCK_BUFFERS)" ECO_CLOCK_BUFFER_MASTER=$(ECO_CLOCK_BUFFER_MASTER) \
-	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" \
+	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef
@@ -40,3 +56,14 @@ endef
 $(eval $(call ECO,slice))
 $(eval $(call ECO,ingress))
 $(eval $(call ECO,top))
+
+# Slack across the ingress's pins at the top, by direction, one corner a session, to choose ECO_CHAIN
+MARGIN_STAGE ?= 6_final
+.PHONY: top-ingress-margins
+top-ingress-margins:
+	for corner in slow fast; do \
+	  libs="$$($(top_RUN) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  MARGIN_LIBS="$$libs" MARGIN_ODB=$(top_RESULTS)/$(MARGIN_STAGE).odb MARGIN_SPEF=$(top_RESULTS)/$(MARGIN_STAGE).spef \
+	    MARGIN_SDC=$(PROJECT_ROOT)/constraints/xbar_top_func.sdc MARGIN_CORNER=$$corner \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/ingress_margins.tcl || exit 1; \
+	done

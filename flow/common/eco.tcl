@@ -142,6 +142,74 @@ remove_fillers
 global_route -start_incremental
 progress "global router tracking changes"
 
+# Shorten a delay chain: ECO_CHAIN is a name pattern, how many of its buffers to take out from the chain's start,
+# how many of the next to give another master of the same footprint, and that master
+# At the top the chain is the ingress's clock delay, which post_cts.tcl built to TOP_INGRESS_LEAD_PS. A buffer taken
+# out joins its loads to its input net. An RVT BUFx12 adds about 6.6 ps at SS but only 2.4 ps at FF over the LVT one,
+# which moves the ingress's clock pin at FF against SS.
+if { [env_var_exists_and_non_empty ECO_CHAIN] } {
+  lassign $::env(ECO_CHAIN) pattern remove swap master_name
+  set members {}
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      lappend members $inst
+    }
+  }
+  # Order the chain from its start: each member's input is driven by the one before it
+  set next_of [dict create]
+  set has_previous [dict create]
+  foreach inst $members {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { $load in $members && [[$iterm getMTerm] getName] eq "A" } {
+        dict set next_of [$inst getName] $load
+        dict set has_previous [$load getName] 1
+      }
+    }
+  }
+  set starts [lmap inst $members {expr {[dict exists $has_previous [$inst getName]] ? [continue] : $inst}}]
+  if { [llength $starts] != 1 } {
+    utl::error FLW 937 "eco: $pattern gives [llength $members] cells in [llength $starts] chains, not one"
+  }
+  set chain [lindex $starts 0]
+  while { [dict exists $next_of [[lindex $chain end] getName]] } {
+    lappend chain [dict get $next_of [[lindex $chain end] getName]]
+  }
+  if { [llength $chain] != [llength $members] || [llength $chain] < $remove + $swap } {
+    utl::error FLW 938 "eco: the chain $pattern has [llength $chain] of [llength $members] cells, too few for $remove and $swap"
+  }
+  puts "eco: chain $pattern of [llength $chain] buffers"
+  foreach inst [lrange $chain 0 [expr {$remove - 1}]] {
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if { [llength [$out_net getBTerms]] > 0 } {
+      utl::error FLW 939 "eco: $name drives a port"
+    }
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    puts "eco: removed $name, [llength $loads] loads now on [$in_net getName]"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if { $swap > 0 && $master eq "NULL" } {
+    utl::error FLW 940 "eco: no master $master_name"
+  }
+  foreach inst [lrange $chain $remove [expr {$remove + $swap - 1}]] {
+    $inst swapMaster $master
+    puts "eco: [$inst getName] is now $master_name"
+  }
+}
+
 # Estimate changed nets from the placement and keep the extracted wires for the rest
 # repair_timing switches a routed design to routed parasitics, whose buffering then reads the router's guides
 # and stops with RSZ-0074. The placement source is kept by hiding the routes from it during the repair.
@@ -226,9 +294,15 @@ if { [env_var_exists_and_non_empty ECO_HOLD_ZERO_INPUTS] } {
 
 # Cap the hold passes too, since hold into the SRAMs' write words gained little after the first few hundred
 # buffers and every buffer adds nets to the detailed route.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
-  -max_buffer_percent 10 -verbose
-progress "hold repaired"
+# ECO_HOLD=0 leaves hold alone: at the ingress, hold buffers on the cluster inputs made 4,467 nets to route again in
+# ECO 4, which left 263 router violations in the strip (runs/partition_eco.rst).
+if { ![env_var_equals ECO_HOLD 0] } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
+    -max_buffer_percent 10 -verbose
+  progress "hold repaired"
+} else {
+  puts "eco: hold not repaired (ECO_HOLD=0)"
+}
 
 # Repair slew again on the drivers that the hold buffers load
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
