@@ -49,10 +49,15 @@ set_output_delay {*}$outside -min 0 $station_outputs
 set_input_delay {*}$outside -max 430 [get_ports {slice_credit[*]}]
 set_input_delay {*}$outside -min 125 [get_ports {slice_credit[*]}]
 
-# Settings and reset from top registers, up to half the die away
-set control_inputs [get_ports {port_enable[*] settings_valid rst_n}]
-set_input_delay {*}$outside -max 460 $control_inputs
-set_input_delay {*}$outside -min 125 $control_inputs
+# Port enables from the settings registers in the top, up to half the die away
+set enable_inputs [get_ports {port_enable[*]}]
+set_input_delay {*}$outside -max 425 $enable_inputs
+set_input_delay {*}$outside -min 45 $enable_inputs
+
+# Settings handshake and reset from the top's synchronizer and reset registers beside the strip
+set control_inputs [get_ports {settings_valid rst_n}]
+set_input_delay {*}$outside -max 245 $control_inputs
+set_input_delay {*}$outside -min 25 $control_inputs
 
 # Accept pulses to the counters
 set_output_delay {*}$outside -max 200 [get_ports {accept[*]}]

@@ -56,9 +56,15 @@ set outside [at_mean_arrival clk]
 # Broadcast lanes and wake from the stations in the top
 # The top pads its short branches up to the minimum and the slice repairs its hold down to it, because neither
 # closes the gap that the flat run of the routed top showed on its own.
-set lane_inputs [get_ports {land_valid* land_flit* wake}]
+set lane_inputs [get_ports {land_flit* wake}]
 set_input_delay {*}$outside -max 585 $lane_inputs
 set_input_delay {*}$outside -min 30 $lane_inputs
+
+# Landing valids, from the station valid registers that the top places near the slice's pins
+# They open the lane clock gates, whose clock comes early in the slice's tree, so they get a budget of their own.
+set valid_inputs [get_ports land_valid*]
+set_input_delay {*}$outside -max 485 $valid_inputs
+set_input_delay {*}$outside -min 85 $valid_inputs
 
 # Reset from the instance's reset register in the top
 set_input_delay {*}$outside -max 570 [get_ports rst_n]

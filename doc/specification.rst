@@ -988,6 +988,59 @@ from the ingress's arrival heads). The constraints and the sign-off configuratio
 budgets. The slice's constraints hold one set of functional budgets for both modes, so its shift mode takes them too.
 The ingress's shift budgets and the scan budgets of both partitions are unchanged.
 
+Groups split on top route run 21
+--------------------------------
+
+Top route run 21 moved the station valid registers to 0.85 of the way from their ingress pin to their slice pin
+(``TOP_VALID_FRACTION``), so the landing valids no longer share the flits' arrival. Three groups above mix ports that
+the top drives from different places, and each of them is split on flat timing of run 21 after its timing ECO, by
+the same rule (measured delay with 30 ps of margin, rounded to 5 ps). You repeat the measurement with the following
+command; the rows are in ``build/rebudget21/flat/reports/port_budgets_func_slow.txt`` and
+``port_budgets_func_fast.txt``.
+
+.. code-block:: text
+
+   make flat-timing FLAT_STAGE=final FLAT_BUDGETS=1 FLAT_MODES=func FLAT_WORK=build/rebudget21/flat \
+     FLAT_TOP_NETLIST=build/top21/results/asap7/xbar_top/base/6_final.v \
+     FLAT_TOP_SPEF=build/top21/results/asap7/xbar_top/base/6_final.spef
+
+.. list-table:: Groups split on top route run 21, func mode
+   :header-rows: 1
+   :widths: 26 8 18 22 14 12
+
+   * - Port group
+     - Dir
+     - Budget before (ps)
+     - Measured outside (ps)
+     - New budget (ps)
+     - Partition keeps (ps)
+   * - ``land_valid`` (slice)
+     - in
+     - 585, minimum 30
+     - 450.1, minimum 118.3
+     - 485, minimum 85
+     - 397
+   * - ``port_enable`` (ingress)
+     - in
+     - 460, minimum 125
+     - 393.8, minimum 79.1
+     - 425, minimum 45
+     - 457
+   * - ``settings_valid``, ``rst_n`` (ingress)
+     - in
+     - 460, minimum 125
+     - 214.4, minimum 55.4
+     - 245, minimum 25
+     - 637
+
+The landing valids open the slice's lane clock gates, whose clock comes about 130 ps ahead of the slice's registers
+in its tree, so the slice needs them far sooner than the flits. The minima of the two ingress groups fall, since run
+21 delivers them at FF earlier than the budget of 125 ps allowed. The other groups keep the budgets above. Run 21
+still takes more than those give at three of them: the broadcast outputs need 567.8 ps outside against 425, the
+flits 799.0 ps against 585 (``land_flit[2207]`` of slice 0), and the cluster inputs reach the ingress's registers
+37.1 ps ahead of its mean at FF against a minimum of -20. These are the top's to close; its sign-off times the
+partitions by their views, not by these budgets.
+
 Cell counts
 ===========
 

@@ -3,7 +3,8 @@
 # Port groups of each partition, as the budget tables list them
 set budget_groups {
   xbar_slice {
-    {in  {land_valid* land_flit* wake}}
+    {in  {land_valid*}}
+    {in  {land_flit* wake}}
     {out {credit_return}}
     {out {out_valid out_flit*}}
     {in  {out_credit}}
@@ -14,7 +15,8 @@ set budget_groups {
     {out {in*_credit}}
     {out {bcast_*}}
     {in  {slice_credit*}}
-    {in  {port_enable* settings_valid rst_n}}
+    {in  {port_enable*}}
+    {in  {settings_valid rst_n}}
     {out {accept*}}
   }
 }

@@ -48,9 +48,14 @@ modes = ["func"]
 input_ns = [0.125, 0.430]
 
 [[timing.port]]
-name = ["port_enable*", "settings_valid", "rst_n"]
+name = ["port_enable*"]
 modes = ["func"]
-input_ns = [0.125, 0.460]
+input_ns = [0.045, 0.425]
+
+[[timing.port]]
+name = ["settings_valid", "rst_n"]
+modes = ["func"]
+input_ns = [0.025, 0.245]
 
 [[timing.port]]
 name = ["accept*"]

@@ -40,6 +40,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The landing valids have a budget of their own, measured on top route run 21 (specification, Port budgets of the
+# partitions); this entry comes first, since the first that matches binds
+[[timing.port]]
+name = ["land_valid*"]
+input_ns = [0.085, 0.485]
+
 [[timing.port]]
 name = ["land_*", "wake"]
 input_ns = [0.030, 0.585]
