@@ -296,9 +296,18 @@ if { [env_var_exists_and_non_empty ECO_HOLD_ZERO_INPUTS] } {
 # buffers and every buffer adds nets to the detailed route.
 # ECO_HOLD=0 leaves hold alone: at the ingress, hold buffers on the cluster inputs made 4,467 nets to route again in
 # ECO 4, which left 263 router violations in the strip (runs/partition_eco.rst).
+# The level's HOLD_DELAY_CELLS join the hold repair only. At the top, with BUFx2 alone the repair left the broadcast into
+# the stations at -41.4 ps at FF after 954 buffers, with 667 ps of setup to spare on those paths; a trial with the
+# delay cells on the ECO's result took that miss away with 706 more.
 if { ![env_var_equals ECO_HOLD 0] } {
+  if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
     -max_buffer_percent 10 -verbose
+  if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
   progress "hold repaired"
 } else {
   puts "eco: hold not repaired (ECO_HOLD=0)"
