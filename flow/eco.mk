@@ -17,9 +17,10 @@ ECO_HOLD ?= 1
 # The partitions' hold misses lie on their lane and cluster inputs against budget minima (specification, Port budgets
 # of the partitions), where one buffer goes on almost every bit: at the ingress such a repair made 4,467 nets to route
 # again and left 263 router violations (ECO 4), and at the slice it stopped at the cap of 10% more cells with 2,097
-# hold buffers (ECO 4's first try). Their ECOs repair setup and slew only; hold stays open at both.
+# hold buffers (ECO 4's first try). The ingress's ECO repairs setup and slew only. The slice's repairs hold inside,
+# into its SRAMs' write words, with those inputs' hold left to the budget split (ECO_HOLD_SKIP_INPUTS).
 ingress_ECO_HOLD = 0
-slice_ECO_HOLD = 0
+slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 
 # Clock buffers to move toward their registers and size up, and the size they take
 # At the ingress these four drive the 57 entry clock pins over the 60 ps clock slew limit at TT (sign-off run
@@ -49,6 +50,7 @@ $(1)-eco:
 	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_HOLD=$$(or $$($(1)_ECO_HOLD),$(ECO_HOLD)) \
 	  ECO_CLOCK_BUFFERS="$$($(1)_ECO_CLOCK_BUFFERS)" ECO_CLOCK_BUFFER_MASTER=$(ECO_CLOCK_BUFFER_MASTER) \
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
+	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef

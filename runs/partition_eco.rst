@@ -237,3 +237,40 @@ spacings on M2 to M5 for the rest. ECO 3 had left 2. ECO 4 was not adopted: the 
 stay those of ECO 3, and its router database (``5_route.odb`` in the build folder) holds ECO 4's result, which a
 later ``make ingress-final`` would pick up. A repair that touches fewer nets, such as the broadcast outputs and
 settings inputs alone, or a strip with more room for the M2 wires, was not tried.
+
+Split budgets, ingress ECO 5 and slice ECO 4
+============================================
+
+Three budget groups were split on flat timing of top route run 21 after its ECO (specification, Groups split on top
+route run 21): the slice's landing valids now have 485 ps (minimum 85), the ingress's port enables 425 ps (minimum 45),
+and its settings handshake and reset 245 ps (minimum 25), each the measured delay with 30 ps of margin. The ECO now
+leaves hold alone at both partitions (``ingress_ECO_HOLD`` and ``slice_ECO_HOLD`` in ``flow/eco.mk``), since their
+hold misses lie on nearly every lane or cluster input bit against the budget minima.
+
+Ingress ECO 5 (``make ingress-eco NUM_CORES=6``, from the router's database as before) repaired setup and slew only:
+it read -118.0 ps before the repair, reached -51.6 ps on the estimate, and changed 554 nets (ECO 4: 4,467). Its route
+took 8 minutes and left 2 router violations, as ECO 3 did; its own extraction gave setup -57.7 ps at SS (against the
+budgets that it read, before the split) and hold -19.3 ps at FF. Signed off whole against the split budgets
+(``signoff run -j 6 signoff/xbar_ingress.toml --record``, run ``ingress_whole11``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL xbar_ingress (not signed off): 23 passed; failed: lvs; open: routing, slack
+     setup/func/SS: -0.051041 ns, in7_flit[277] to g_port[7].u_port.arrival[2]$_SDFF_PN0_/D; 73 of 23734 endpoints miss
+     output_setup/func/SS: -0.018903 ns, u_broadcast.g_lane[7].lane_valid[1]$_SDFF_PN0_/QN to bcast_valid[29]
+     hold/func/FF: -0.024491 ns, in3_valid to g_port[3].u_port.tail_pointer[1]$_SDFF_PN0_/D; 1981 of 23734 endpoints miss
+     routing: an M3 spacing between VSS and net9498, an M4 spacing between VDD and _00239_
+
+The lvs check failed only because its pending row had nothing left under it: the short of ECO 3 is gone, and the
+row was removed. The settings inputs pass against their new budget. The worst setup is now a cluster flit through
+the address hash (four XNOR2 levels and a long wire into the port's arrival register), -51.0 ps against the 515 ps
+input budget, which the repair could not shorten further; the broadcast valids are 18.9 ps short of their 425 ps.
+The ingress was then written out with ``make ingress-final-only`` (new: the flow's final stage by its do- targets,
+since the stock target had restarted the ingress from synthesis once the SDC was newer, which was stopped at its
+placement; the synthesized netlist was byte-identical) and ``make ingress-views``.
+
+Slice ECO 4 to the split budgets, first with hold repair, stopped at the resizer's cap of 10% more cells after 2,097
+hold buffers on the landing flits (RSZ-0060). Run again with setup and slew only (``make slice-eco NUM_CORES=6``), it
+read -151.0 ps before the repair (the landing valids into the lane clock gates), reached -22.7 ps on the estimate,
+changed 797 nets, and its route ended with no violation in 10 minutes; its own extraction gave setup -26.3 ps and
+hold -22.7 ps at FF.

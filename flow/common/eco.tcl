@@ -303,10 +303,27 @@ if { ![env_var_equals ECO_HOLD 0] } {
   if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
+  # Leave the listed inputs' hold to the budget split, and repair only the paths inside
+  # At the slice, the landing flits miss their budget minimum on nearly every bit, and a repair of all of them
+  # stopped at the cap of 10% more cells (2,097 buffers), leaving hold into the SRAMs' write words unrepaired. Their
+  # minimum input delay is raised for this repair only; the constraints are read again after it.
+  if { [env_var_exists_and_non_empty ECO_HOLD_SKIP_INPUTS] } {
+    set skipped [get_ports $::env(ECO_HOLD_SKIP_INPUTS)]
+    if { [llength $skipped] == 0 } {
+      utl::error FLW 941 "eco: ECO_HOLD_SKIP_INPUTS matches no port"
+    }
+    unset_input_delay -min $skipped
+    set_input_delay -min 1000 -clock [get_clocks clk] $skipped
+    puts "eco: hold of [llength $skipped] inputs left out of the repair"
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
     -max_buffer_percent 10 -verbose
   if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
     set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  if { [env_var_exists_and_non_empty ECO_HOLD_SKIP_INPUTS] } {
+    source $::env(FLOW_SDC_FILE)
+    set_propagated_clock [all_clocks]
   }
   progress "hold repaired"
 } else {
