@@ -487,6 +487,42 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - 263 (router)
      - -
+   * - ``xbar_ingress``
+     - `partition ECO`_ 5, setup and slew only, split budgets (ingress_whole11)
+     - GDS, whole sign-off
+     - -51.0
+     - -774
+     - -24.5 (FF, 1,981 endpoints, inputs)
+     - -
+     - 2
+     - 6,901 (cells)
+   * - ``xbar_slice``
+     - `partition ECO`_ 4, setup and slew only, split budgets (slice_whole11)
+     - GDS, whole sign-off
+     - -26.3
+     - -499
+     - -25.3 (SS, 1,060 endpoints)
+     - -
+     - 0
+     - 3,000 (cells)
+   * - ``xbar_slice``
+     - `partition ECO`_ 5, hold inside as well, split budgets (slice_whole12)
+     - GDS, whole sign-off
+     - -38.5
+     - -251
+     - -24.6 (SS, 1,024 endpoints, inputs)
+     - -
+     - 0
+     - 3,016 (cells)
+   * - ``xbar_top``
+     - `top route`_ 21, second ECO with the ingress clock chain edit (top_whole22)
+     - GDS, whole sign-off
+     - -9.0
+     - -18
+     - -10.4 (FF, 62 endpoints)
+     - 0
+     - 100
+     - 6,794 (cells)
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

@@ -274,3 +274,26 @@ hold buffers on the landing flits (RSZ-0060). Run again with setup and slew only
 read -151.0 ps before the repair (the landing valids into the lane clock gates), reached -22.7 ps on the estimate,
 changed 797 nets, and its route ended with no violation in 10 minutes; its own extraction gave setup -26.3 ps and
 hold -22.7 ps at FF.
+The ECO's make recipe then stopped with a Tcl error after the ECO's last step (its script had been edited while it ran,
+and the interpreter read the new text past the old end), so its final copy to ``5_route.odb`` was made by hand; the
+database that the ECO wrote and measured is the one that went on. Signed off whole (run ``slice_whole11``), everything
+passed but slack: setup -26.3 ps at SS inside (bank select into the order queue), and hold -25.3 ps at SS on the
+landing flits against their 30 ps minimum and -21.2 ps at FF from the landing registers into the data SRAMs' write
+words, which ECO 3 had repaired.
+
+Slice ECO 5 repairs hold too, with the lane and L2 credit inputs' hold left to the budget split
+(``slice_ECO_HOLD_SKIP_INPUTS``: their minimum input delay is raised for the hold repair alone). It changed 1,040 nets,
+routed clean in 4 passes, and its extraction gave setup -38.5 ps at SS; a session on its result with those inputs'
+minimum raised showed every hold path inside passing at FF (the least +9.1 ps, into an SRAM address). Signed off whole
+(``signoff run -j 4 signoff/xbar_slice.toml --record``, run ``slice_whole12``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_slice (not signed off): open: slack
+     setup/func/SS: -0.038482 ns, u_landing.landing_valid[0]$_SDFF_PN0_/QN to g_bank[1].u_bank.u_data.u_macro/wd_in[187]; 26 of 6926 endpoints miss
+     hold/func/SS: -0.024613 ns, land_flit[452] to u_landing.landing_flit[1867]$_DFF_P_/D; 1024 of 6926 endpoints miss
+     hold/func/FF: -0.020017 ns, out_credit to u_drain.credit_in$_SDFF_PN0_/D; 857 of 6926 endpoints miss
+
+ECO 5 is adopted: the landing valids into the lane clock gates now pass against their 485 ps budget (-247.6 ps in
+slice_whole10), every hold miss left is an input against its budget minimum, and setup is 38.5 ps short inside, 12.2
+ps more than ECO 4, which the hold buffers into the SRAM write words cost.

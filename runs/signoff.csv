@@ -23,34 +23,34 @@ xbar_slice,bench_cycles,14101
 xbar_slice,bench_flits_per_cycle,3.97
 xbar_slice,bench_idle_end_ns,2852.54
 xbar_slice,bench_idle_start_ns,125.542
-xbar_slice,cell_area_um2,3020.03
+xbar_slice,cell_area_um2,3016.34
 xbar_slice,core_area_um2,16748.7
 xbar_slice,die_area_um2,17320.3
 xbar_slice,excepted_endpoints,0
 xbar_slice,exceptions,2
-xbar_slice,hold_slack_ns,-0.021577
+xbar_slice,hold_slack_ns,-0.024613
 xbar_slice,period_ns,0.909
-xbar_slice,power_mw,48.6516
-xbar_slice,setup_slack_ns,-0.247601
+xbar_slice,power_mw,48.6272
+xbar_slice,setup_slack_ns,-0.038482
 xbar_slice,synth_cells,12806
 xbar_slice,timed_endpoints,14440
-xbar_slice,wire_length_um,345420
+xbar_slice,wire_length_um,342858
 xbar_top,bench_accept_to_port_cycles,6
 xbar_top,bench_credit_return_cycles,5
 xbar_top,bench_cycles,14101
 xbar_top,bench_flits_per_cycle,3.97
 xbar_top,bench_idle_end_ns,2852.54
 xbar_top,bench_idle_start_ns,125.542
-xbar_top,cell_area_um2,6751.98
+xbar_top,cell_area_um2,6794.44
 xbar_top,core_area_um2,126484
 xbar_top,die_area_um2,128158
 xbar_top,excepted_endpoints,336
 xbar_top,exceptions,14
-xbar_top,hold_slack_ns,-0.026914
+xbar_top,hold_slack_ns,-0.010425
 xbar_top,max_delays_ns,0.909
 xbar_top,period_ns,0.909
-xbar_top,power_mw,251.256
-xbar_top,setup_slack_ns,-0.120052
+xbar_top,power_mw,56.6642
+xbar_top,setup_slack_ns,-0.009013
 xbar_top,synth_cells,7247
 xbar_top,timed_endpoints,36928
-xbar_top,wire_length_um,1.52502e+06
+xbar_top,wire_length_um,1.52524e+06

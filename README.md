@@ -11,18 +11,17 @@ stations and an APB register block on its own 100 MHz clock.
 
 The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
 floorplan, and every level has been routed, streamed and run whole through `signoff`. The partitions were budgeted
-once more from flat timing of the routed top, and against those budgets neither partition meets timing yet: the
-slice misses setup by 247.6 ps at its landing valids and the ingress by 116.0 ps at its settings inputs and 82.5 ps
-at its broadcast outputs (specification, section Port budgets of the partitions). The slice otherwise passes every
-check, and the ingress keeps 2 router markers and 1 short. The top is top route run 21: the broadcast is rebuilt as
-repeated trunks with a tap above each slice pin, each partition clock pin has a chain of its own, the station valid
-registers stand near their slices, the grid keeps within the deck's widths, and a timing ECO repairs the routed
-database. Signed off whole, it misses setup by 120.1 ps at 10 endpoints (lane 7's station clock gate enables, fed by
-the ingress's slow broadcast valids) and hold by 19.4 ps at FF (the cluster inputs into the ingress), with 99 router
-markers, 19 LVS shorts and 1,176 drc markers on the router's M8 wires, against -193.0 ps, 925 markers and 1,838 drc
-markers on run 20 ([top route](runs/top_route.rst), runs 20 and 21). Its IR drop is 1.74% on VDD and 1.57% on VSS.
+from flat timing of the routed top (specification, section Port budgets of the partitions), with three groups split
+again on top route run 21, and each partition was then repaired to those budgets by a timing ECO on its routed
+database. Signed off whole, the slice misses setup by 38.5 ps inside (slice_whole12) and the ingress by 51.0 ps at
+its cluster flits through the address hash (ingress_whole11); both miss hold only at inputs against their budget
+minima, and the ingress keeps 2 router markers. The top is top route run 21 after a second timing ECO, which also
+brings the ingress's clock pin about 50 ps earlier by an edit of its delay chain. Signed off whole (top_whole22), it
+misses setup by 9.0 ps at 3 endpoints and hold by 10.4 ps at FF at 62, against -120.1 ps and -19.4 ps after the first
+ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers, all but 13 on the router's M8 wires
+([top route](runs/top_route.rst), run 21, second ECO).
 
-![Top route run 21: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run21_band.png)
+![Top route run 21 after its second ECO: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run21_eco2_band.png)
 
 ## Targets
 
@@ -32,15 +31,15 @@ markers on run 20 ([top route](runs/top_route.rst), runs 20 and 21). Its IR drop
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs slice_whole10 and ingress_whole10, [bench and mutants](runs/bench_mutants.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole22, slice_whole12 and ingress_whole11, [bench and mutants](runs/bench_mutants.rst) |
 | Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run` |
-| Insertion delay, whole hierarchy | at most 595 ps | 680.5 ps at SS, flat on the levels of top route run 21 after its ECO (a miss; 703.3 ps on run 18, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final`, `make slice-views ingress-views` |
-| Skew, whole hierarchy | at most 100 ps | 166.3 ps at SS and 134.0 ps at FF on top route run 21 after its ECO (a miss; 198.9 ps on run 18) | `make flat-timing FLAT_STAGE=final` |
-| Flat timing, every mode and corner | no negative slack | top route run 21 after its ECO: func setup -158.3 ps (SS), passes at FF; hold -40.0 ps (SS) and -29.0 ps (FF) in func, -43.1 and -32.4 ps in shift; shift setup passes (misses; run 18 had -192.2 ps) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
-| Setup and hold after routing, every mode and corner | no negative slack | against the new budgets: slice setup -247.6 ps and hold -21.6 ps (slice_whole10), ingress setup -116.0 ps and hold -13.5 ps (ingress_whole10); top route run 21 after its ECO: setup -120.1 ps (func, SS) and hold -19.4 ps (FF) (top_whole21) (misses) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
-| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress 2 markers and 1 short; top route run 21 after its ECO: 99 markers by the checker, 19 shorts in its LVS trace, 1,176 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | 680.5 ps at SS, flat on the levels of top route run 21 after its second ECO with the partitions' last ECOs (a miss; 703.3 ps on run 18, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat22), `make slice-views ingress-views` |
+| Skew, whole hierarchy | at most 100 ps | 169.3 ps at SS and 133.9 ps at FF on the same levels (a miss; 166.3 ps after run 21's first ECO, 198.9 ps on run 18) | `make flat-timing FLAT_STAGE=final` |
+| Flat timing, every mode and corner | no negative slack | top route run 21 after its second ECO: func setup -52.8 ps (SS), passes at FF; hold -19.0 ps (SS) and -28.0 ps (FF) in func, -21.0 and -28.0 ps in shift; shift setup passes (misses; -158.3 ps after the first ECO) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -51.0 ps, hold -24.5 ps at inputs (ingress_whole11); top route run 21 after its second ECO: setup -9.0 ps (func, SS) and hold -10.4 ps (FF) (top_whole22) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
+| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 2 router markers; top route run 21 after its second ECO: 100 markers by the checker, 18 shorts in its LVS trace, 1,174 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, top_lvs22, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
@@ -118,24 +117,25 @@ Murphi models outside CI.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- Partition budgets: the rebudget from flat timing of top route run 20 gave the partitions budgets that their routed
-  layouts, built on the first budgets, do not meet. The slice needs its landing valids 247.6 ps sooner at its lane
-  clock gates, the ingress its settings inputs 116.0 ps and its broadcast outputs 82.5 ps sooner, and both miss hold
-  against the new minimums by up to 21.6 ps. The timing ECO now reads each level's committed constraints again
-  (`flow/common/eco.tcl`). On the ingress it repaired to -53.5 ps against them, but its route left 263 violations in
-  the strip after ten passes, against 2, so it was not adopted ([partition ECO](runs/partition_eco.rst), ECO 4).
-  Inside, the slice still misses setup by 29.8 ps from bank select into the data SRAMs' write words, and the ingress
-  by 17.7 ps, with 2 router markers and 1 short.
-- Top timing (top route run 21 after its ECO): lane 7's station clock gates miss setup by 120.1 ps, because their
-  enables come from the ingress's broadcast valids, which its view gives 811 ps from its clock pin; the new broadcast
-  budget asks the ingress to be 82.5 ps faster there. The cluster inputs miss hold at FF by up to 19.4 ps over their
-  plain port wires, since the ingress pin moved 60 ps later in this run; a lead near 245 ps would balance them against
-  the gate enables. Flat, the insertion delay is 680.5 ps and the skew 166.3 ps at SS.
-- Top layout (run 21 after its ECO): 99 router markers and 19 LVS shorts where broadcast trunks cross at the band's
-  edges, and 1,176 drc markers, all but 13 on the router's M8 signal wires: short jogs and stubs beside wires on the
-  next track (M8.S.5 and others), which the technology LEF gives the router no rule for. A top routed up to M7 alone
-  overflowed on 28,947 gcell edges, so M8 stays for the broadcast.
-- Top clocks: port register skew 88.9 ps against 45.5 ps at SS, and clock slew up to 140.9 ps at TT on 44 pins, the
+- Partition timing against the budgets (specification, Port budgets of the partitions, with three groups split on
+  top route run 21): the slice misses setup by 38.5 ps inside, from a landing register through bank select into a
+  data SRAM's write word, and the ingress by 51.0 ps at its cluster flits through the address hash and by 18.9 ps at
+  a broadcast valid. Both miss hold only at inputs against their budget minima (slice -24.6 ps on the landing flits,
+  ingress -24.5 ps on the cluster inputs): a repair of every such bit stopped at the slice's cap of 10% more cells
+  and left the ingress's strip unroutable (ECO 4), so the ECOs leave those inputs' hold to the budget split
+  ([partition ECO](runs/partition_eco.rst)). The ingress keeps 2 router markers.
+- Top timing (top route run 21 after its second ECO): setup -9.0 ps from the credit station into the ingress's slice
+  credits and -1.4 ps at slice 0's scan_out[2], hold -10.4 ps at FF on 62 broadcast flits into the stations. Flat,
+  setup is -52.8 ps and hold -28.0 ps at FF, the insertion delay 680.5 ps and the skew 169.3 ps at SS. The cluster
+  inputs' window at the top is narrow: the ingress pin's place was set by an edit of its delay chain
+  (`top_ECO_CHAIN`), after `make top-ingress-margins` showed no whole number of LVT buffers fits it.
+- Top layout (run 21 after its second ECO): 100 router markers and 18 LVS shorts where broadcast trunks cross at the
+  band's edges, and 1,174 drc markers, all but 13 on the router's M8 signal wires: short jogs and stubs beside wires
+  on the next track (M8.S.5 and others), which the technology LEF gives the router no rule for. A top routed up to M7
+  alone overflowed on 28,947 gcell edges, so M8 stays for the broadcast. The top's database still holds the slice
+  abstract of the slice's ECO 3, whose obstructions reach 0.288 um further east than the current one's, which the
+  macros check fails; the top was not rebuilt on the new abstract.
+- Top clocks: port register skew 89.6 ps against 45.5 ps at SS, and clock slew up to 140.9 ps at TT on 44 pins, the
   worst at a settings register fixed beside its ingress pin.
 - Port buffers: 3,523 top ports meet the partitions' pins over plain wires with no buffer, which sign-off's electrical
   check fails. The strip and the slices stand at the die's edges with no rows between them and their ports.
