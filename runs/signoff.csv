@@ -49,7 +49,7 @@ xbar_top,exceptions,14
 xbar_top,hold_slack_ns,-0.010425
 xbar_top,max_delays_ns,0.909
 xbar_top,period_ns,0.909
-xbar_top,power_mw,56.6642
+xbar_top,power_mw,251.173
 xbar_top,setup_slack_ns,-0.009013
 xbar_top,synth_cells,7247
 xbar_top,timed_endpoints,36928

@@ -19,7 +19,7 @@ minima, and the ingress keeps 2 router markers. The top is top route run 21 afte
 brings the ingress's clock pin about 50 ps earlier by an edit of its delay chain. Signed off whole (top_whole22), it
 misses setup by 9.0 ps at 3 endpoints and hold by 10.4 ps at FF at 62, against -120.1 ps and -19.4 ps after the first
 ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers, all but 13 on the router's M8 wires
-([top route](runs/top_route.rst), run 21, second ECO).
+([top route](runs/top_route.rst), run 21, second ECO). Its IR drop is 1.74% on VDD and 1.57% on VSS.
 
 ![Top route run 21 after its second ECO: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run21_eco2_band.png)
 
@@ -47,7 +47,7 @@ ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers,
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole `signoff run` of each level (top_whole21, slice_whole10, ingress_whole10), `make ir-drop-sum`, [power grids](runs/power_grids.rst) |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21 after its second ECO: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | `signoff --only power,ir` on the top (top_ir22b), whole runs slice_whole12 and ingress_whole11, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
