@@ -102,7 +102,11 @@ it failing on a bad input:
 | `vt-share`, `channel-width`, `reset-xcheck` | SLVT share, channels between slices, control outputs after reset in four states |
 
 `make top-early-route` gives the top's early global route with the partitions as blocks. `make model` runs the
-Murphi models outside CI.
+Murphi models outside CI. `make slice-eco`, `ingress-eco` and `top-eco` repair a routed level to its committed
+constraints (`flow/common/eco.tcl`, settings per level in `flow/eco.mk`), and `make slice-final-only` (and so on)
+then runs the final stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
+at the top, one corner a session, which sets the edit of the ingress's clock chain (`top_ECO_CHAIN`); it is a
+measurement, not a check.
 
 ## Documents
 
