@@ -19,11 +19,13 @@ all: top-early-route pictures
 # Rebuild every level to GDS and judge it
 # The partitions go first, since the top is built on their views and its levels check reads their runs.
 # The detailed routes are capped as in the run records: nine passes at the slice, which ends clean after six, four at
-# the ingress and five at the top. The timing ECO (flow/eco.mk) repairs each routed level before its final stage.
+# the ingress and five at the top. The timing ECO (flow/eco.mk) repairs each routed level before its final stage, the
+# ingress in two rounds.
 signoff:
 	$(MAKE) slice-route ROUTE_PASSES=8
 	$(MAKE) ingress-route ROUTE_PASSES=3
 	$(MAKE) slice-eco ingress-eco
+	$(MAKE) ingress-eco-again
 	$(MAKE) slice-final ingress-final
 	$(MAKE) slice-views ingress-views
 	$(MAKE) top-route ROUTE_PASSES=4

@@ -28,6 +28,14 @@ slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 ingress_ECO_CLOCK_BUFFERS = clock_gate_buffer9757 clock_gate_buffer9767 clock_gate_buffer9838 clock_gate_buffer9944
 ECO_CLOCK_BUFFER_MASTER ?= BUFx16f_ASAP7_75t_L
 
+# Clock buffers to delay, each with the delay cell that goes in front of it
+# The east port's arrival registers, on their own free-running leaf, missed setup by 51.0 ps at SS from the cluster
+# flits through the address hash (ingress_whole11). One HB1xp67 there measured +32 ps on those paths and -40 ps on the
+# paths that they launch, whose worst (bcast_wake[2], through RVT AND gates) kept 7.8 ps, and cost no hold at FF on
+# the leaf's registers (STA on ingress_whole11's layout and parasitics, runs/partition_eco.rst). Port 6's arrival
+# leaf is left alone: it also clocks port 4's pointers, which then missed hold at FF by 8 ps.
+ingress_ECO_CLOCK_DELAY = clock_free_leaf10131 HB1xp67_ASAP7_75t_R
+
 # Inputs whose hold budget is zero in the scan shift mode but not in the functional constraints
 ingress_ECO_HOLD_ZERO_INPUTS = port_enable[*] settings_valid rst_n slice_credit[*]
 
@@ -50,14 +58,35 @@ $(1)-eco:
 	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_HOLD=$$(or $$($(1)_ECO_HOLD),$(ECO_HOLD)) \
 	  ECO_CLOCK_BUFFERS="$$($(1)_ECO_CLOCK_BUFFERS)" ECO_CLOCK_BUFFER_MASTER=$(ECO_CLOCK_BUFFER_MASTER) \
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
-	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" \
+	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" ECO_CLOCK_DELAY="$$($(1)_ECO_CLOCK_DELAY)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
+endef
+
+# A second round on the first round's routed database, with setup, slew and the level's hold repair only
+# The first round's wires then stand in the repair's timing: in the ingress's sixth ECO, a rebuffer that the repair
+# had placed on a strip-long net was 103 ps slow once routed, against the placement estimate that it was chosen on.
+# The clock buffers, delay cells and chain edits of the first round are not made again.
+define ECO_AGAIN
+.PHONY: $(1)-eco-again
+$(1)-eco-again:
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_4_eco_first.odb
+	cp $$($(1)_REPORTS)/5_4_eco_drc.rpt $$($(1)_REPORTS)/5_4_eco_first_drc.rpt
+	rm -f $$($(1)_RESULTS)/5_4_eco.odb
+	$$($(1)_RUN) ECO_STEP=extract ECO_SOURCE=5_4_eco_first.odb RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_again_extract run
+	$$($(1)_RUN) ECO_STEP=repair ECO_SOURCE=5_4_eco_first.odb ECO_SOURCE_DRC=5_4_eco_first_drc.rpt \
+	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_HOLD=$$(or $$($(1)_ECO_HOLD),$(ECO_HOLD)) \
+	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_again run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef
 
 $(eval $(call ECO,slice))
 $(eval $(call ECO,ingress))
 $(eval $(call ECO,top))
+$(eval $(call ECO_AGAIN,ingress))
 
 # Slack across the ingress's pins at the top, by direction, one corner a session, to choose ECO_CHAIN
 MARGIN_STAGE ?= 6_final

@@ -1,7 +1,10 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# The router's database, or with ECO_SOURCE a repaired one for a second round, with ECO_SOURCE_DRC its router report
+set source_odb [expr {[env_var_exists_and_non_empty ECO_SOURCE] ? $::env(ECO_SOURCE) : "5_3_fillcell.odb"}]
+set source_drc [expr {[env_var_exists_and_non_empty ECO_SOURCE_DRC] ? $::env(ECO_SOURCE_DRC) : "5_route_drc.rpt"}]
+load_design $source_odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # Read the level's constraints again, so that the repair works to the budgets they give now
@@ -107,7 +110,7 @@ if { [env_var_equals ECO_STEP extract] } {
 # Measure the routed design
 read_routed $routed_spef
 report_slack "routed"
-set markers_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers_before [count_markers $::env(REPORTS_DIR)/$source_drc]
 puts "eco: routed $markers_before router violations"
 progress "timed"
 
@@ -207,6 +210,50 @@ if { [env_var_exists_and_non_empty ECO_CHAIN] } {
   foreach inst [lrange $chain $remove [expr {$remove + $swap - 1}]] {
     $inst swapMaster $master
     puts "eco: [$inst getName] is now $master_name"
+  }
+}
+
+# Delay the listed clock buffers: ECO_CLOCK_DELAY gives pairs of a clock buffer and a delay master, which goes in
+# front of the buffer's input, next to it
+# At the ingress the free-running leaf of the east port's arrival registers clocks them about 55 ps before the
+# gated entry registers that set the budgets' mean arrival, so the cluster flits through the address hash and the
+# strip's length reach them late (ingress_whole11, runs/partition_eco.rst). The delay moves setup slack from the
+# paths that these registers launch, which the repair then takes up, to the paths that they capture.
+set delayed_clock_buffers {}
+if { [env_var_exists_and_non_empty ECO_CLOCK_DELAY] } {
+  foreach {name master_name} $::env(ECO_CLOCK_DELAY) {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 942 "eco: no clock buffer $name"
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      utl::error FLW 943 "eco: $name/A is not on a clock net"
+    }
+    set master [get_lib_cells $master_name]
+    if { [llength $master] == 0 } {
+      utl::error FLW 944 "eco: no cell $master_name"
+    }
+    lassign [$inst getLocation] x y
+    unset_dont_use $master
+    insert_buffer -buffer_cell $master_name -net [$net getName] -load_pins [list $name/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${name}_delay -net_name ${name}_delay_net
+    set_dont_use $master
+    # The command may add a number to the names that it is given, so the new cell is found as the buffer's driver
+    set new_net [[$inst findITerm A] getNet]
+    set delay_inst NULL
+    foreach iterm [$new_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set delay_inst [$iterm getInst]
+      }
+    }
+    if { $delay_inst eq "NULL" || [[$delay_inst getMaster] getName] ne $master_name } {
+      utl::error FLW 945 "eco: no $master_name drives $name/A after the insertion"
+    }
+    $new_net setSigType CLOCK
+    lappend delayed_clock_buffers [$delay_inst getName]
+    puts "eco: [$delay_inst getName] ($master_name) in front of $name, on [$new_net getName]"
   }
 }
 
