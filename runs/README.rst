@@ -496,6 +496,15 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -
      - 2
      - 6,901 (cells)
+   * - ``xbar_ingress``
+     - `partition ECO`_ 6, a delay cell on the east port's arrival leaf and a second round (ingress_whole12)
+     - GDS, whole sign-off
+     - -36.5
+     - -748
+     - -17.2 (FF, 1,376 endpoints, inputs)
+     - -
+     - 1
+     - 6,910 (cells)
    * - ``xbar_slice``
      - `partition ECO`_ 4, setup and slew only, split budgets (slice_whole11)
      - GDS, whole sign-off

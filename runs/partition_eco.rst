@@ -297,3 +297,47 @@ minimum raised showed every hold path inside passing at FF (the least +9.1 ps, i
 ECO 5 is adopted: the landing valids into the lane clock gates now pass against their 485 ps budget (-247.6 ps in
 slice_whole10), every hold miss left is an input against its budget minimum, and setup is 38.5 ps short inside, 12.2
 ps more than ECO 4, which the hold buffers into the SRAM write words cost.
+
+Ingress ECO 6: a later clock for the east port's arrival registers, and a second round
+======================================================================================
+
+In ingress_whole11 the worst setup paths ran from the east ports' cluster flits through the address hash into their
+arrival registers (port 7 -51.0 to -45.4 ps, port 6 -38.0 to -30.4 ps). STA on that run's layout and parasitics
+(OpenROAD, SS and FF Liberty, the functional constraints) showed why: each port computes its hash beside its pins, at
+x = 515 um for port 7, while the placer had pulled the arrival registers 126 um west towards the arbiters, and those
+registers hang on a free-running leaf of the clock tree, about 55 ps earlier at SS than the gated entry registers that
+set the budgets' mean arrival. The paths that the arrival registers launch kept 7.8 to 30.1 ps (port 7, the worst into
+``bcast_wake[2]`` through RVT AND gates) and 10.8 to 48.3 ps (port 6).
+
+A trial in the same session put one delay cell in front of each leaf. HB1xp67 in front of port 7's leaf
+(``clock_free_leaf10131``: its four arrival registers, ``tail_pointer[0]`` and ``accept``) moved its captured paths by
++32 ps and its launched paths by -40 ps, and cost no hold at FF (the least +27.4 ps). Port 6's leaf also clocks port 4's
+pointers and entry valids, which then missed hold at FF by up to 8.3 ps with a BUFx2 there, so it was left alone.
+
+The ECO gained ``ECO_CLOCK_DELAY`` (a clock buffer and the delay cell that goes in front of it;
+``ingress_ECO_CLOCK_DELAY = clock_free_leaf10131 HB1xp67_ASAP7_75t_R``), and ``make ingress-eco NUM_CORES=6`` ran from
+the router's database as before: -81.4 ps before the repair (against the split budgets), -33.4 ps on the estimate, 876
+nets routed again with no violation left, but -64.1 ps by its own extraction. The worst path now ran from port 7's
+arrival register across the strip into port 1's ``held_wake[2]``, through a rebuffer (BUFx2, RVT) that the repair had
+placed on a strip-long net: 103 ps once routed, against the placement estimate on which it was chosen.
+
+A second round (``make ingress-eco-again NUM_CORES=6``, new: the same repair on the first round's routed database, so
+that the first round's wires stand in its timing, with no clock edit made again) read -64.1 ps, reached -31.5 ps on the
+estimate, routed 473 nets again with 1 violation left, and gave -36.5 ps by its own extraction. The final stage alone
+(``make ingress-final-only``) and ``make ingress-views`` followed; the abstract came out byte-identical. Signed off
+whole (``signoff run -j 5 signoff/xbar_ingress.toml --record``, run ``ingress_whole12``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_ingress (not signed off): 24 passed; open: routing, slack
+     setup/func/SS: -0.036516 ns, g_port[7].u_port.arrival[2]$_SDFF_PN0_/QN to g_port[0].u_port.entry_valid[2]$_SDFF_PN0_/D; 63 of 23734 endpoints miss
+     output_setup/func/SS: -0.006167 ns, g_port[7].u_port.arrival[0]$_SDFF_PN0_/QN to bcast_wake[0]
+     hold/func/FF: -0.017223 ns, in5_valid to g_port[5].u_port.tail_pointer[1]$_SDFF_PN0_/D; 1376 of 23734 endpoints miss
+     hold/shift/FF: -0.007777 ns, port_enable[3] to g_port[3].u_port.in_credit$_SDFF_PN0_/D
+     routing: an M4 spacing between VDD and _25558_
+
+Setup is 36.5 ps short (4.0% of the period; ingress_whole11 51.0 ps), now on the arrival registers' launched side
+across the strip; the broadcast outputs are 6.2 ps short of their budget (18.9 ps before). Hold at FF on the cluster
+inputs improved from -24.5 to -17.2 ps, and hold at TT is -11.3 ps on 4 endpoints. LVS, drc, IR drop and every other
+check pass; one router marker is left (2 before). ECO 6 is adopted.
+

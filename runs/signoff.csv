@@ -5,18 +5,18 @@ xbar_ingress,bench_cycles,14101
 xbar_ingress,bench_flits_per_cycle,3.97
 xbar_ingress,bench_idle_end_ns,2852.54
 xbar_ingress,bench_idle_start_ns,125.542
-xbar_ingress,cell_area_um2,6900.9
+xbar_ingress,cell_area_um2,6909.67
 xbar_ingress,core_area_um2,10545.4
 xbar_ingress,die_area_um2,11734.2
 xbar_ingress,excepted_endpoints,0
 xbar_ingress,exceptions,2
-xbar_ingress,hold_slack_ns,-0.024491
+xbar_ingress,hold_slack_ns,-0.017223
 xbar_ingress,period_ns,0.909
-xbar_ingress,power_mw,17.005
-xbar_ingress,setup_slack_ns,-0.051041
+xbar_ingress,power_mw,17.044
+xbar_ingress,setup_slack_ns,-0.036516
 xbar_ingress,synth_cells,32895
 xbar_ingress,timed_endpoints,52166
-xbar_ingress,wire_length_um,227731
+xbar_ingress,wire_length_um,228227
 xbar_slice,bench_accept_to_port_cycles,6
 xbar_slice,bench_credit_return_cycles,5
 xbar_slice,bench_cycles,14101
