@@ -13,9 +13,9 @@ The design is **not signed off**. Every level has the full RTL, the testbench, c
 floorplan, and every level has been routed, streamed and run whole through `signoff`. The partitions were budgeted
 from flat timing of the routed top (specification, section Port budgets of the partitions), with three groups split
 again on top route run 21, and each partition was then repaired to those budgets by a timing ECO on its routed
-database. Signed off whole, the slice misses setup by 38.5 ps inside (slice_whole12) and the ingress by 51.0 ps at
-its cluster flits through the address hash (ingress_whole11); both miss hold only at inputs against their budget
-minima, and the ingress keeps 2 router markers. The top is top route run 21 after a second timing ECO, which also
+database. Signed off whole, the slice misses setup by 38.5 ps inside (slice_whole12) and the ingress by 36.5 ps across its
+strip, after a delay cell on its east port's arrival leaf and a second ECO round (ingress_whole12); both miss hold
+only at inputs against their budget minima, and the ingress keeps 1 router marker. The top is top route run 21 after a second timing ECO, which also
 brings the ingress's clock pin about 50 ps earlier by an edit of its delay chain. Signed off whole (top_whole22), it
 misses setup by 9.0 ps at 3 endpoints and hold by 10.4 ps at FF at 62, against -120.1 ps and -19.4 ps after the first
 ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers, all but 13 on the router's M8 wires
@@ -31,15 +31,15 @@ ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers,
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole22, slice_whole12 and ingress_whole11, [bench and mutants](runs/bench_mutants.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole22, slice_whole12 and ingress_whole12, [bench and mutants](runs/bench_mutants.rst) |
 | Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run` |
 | Insertion delay, whole hierarchy | at most 595 ps | 680.5 ps at SS, flat on the levels of top route run 21 after its second ECO with the partitions' last ECOs (a miss; 703.3 ps on run 18, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat22), `make slice-views ingress-views` |
 | Skew, whole hierarchy | at most 100 ps | 169.3 ps at SS and 133.9 ps at FF on the same levels (a miss; 166.3 ps after run 21's first ECO, 198.9 ps on run 18) | `make flat-timing FLAT_STAGE=final` |
 | Flat timing, every mode and corner | no negative slack | top route run 21 after its second ECO: func setup -52.8 ps (SS), passes at FF; hold -19.0 ps (SS) and -28.0 ps (FF) in func, -21.0 and -28.0 ps in shift; shift setup passes (misses; -158.3 ps after the first ECO) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
-| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -51.0 ps, hold -24.5 ps at inputs (ingress_whole11); top route run 21 after its second ECO: setup -9.0 ps (func, SS) and hold -10.4 ps (FF) (top_whole22) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
-| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 2 router markers; top route run 21 after its second ECO: 100 markers by the checker, 18 shorts in its LVS trace, 1,174 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, top_lvs22, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 21 after its second ECO: setup -9.0 ps (func, SS) and hold -10.4 ps (FF) (top_whole22) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
+| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 21 after its second ECO: 100 markers by the checker, 18 shorts in its LVS trace, 1,174 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, top_lvs22, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
@@ -47,7 +47,7 @@ ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers,
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21 after its second ECO: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | `signoff --only power,ir` on the top (top_ir22b), whole runs slice_whole12 and ingress_whole11, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21 after its second ECO: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | `signoff --only power,ir` on the top (top_ir22b), whole runs slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
@@ -123,11 +123,11 @@ measurement, not a check.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
 - Partition timing against the budgets (specification, Port budgets of the partitions, with three groups split on
   top route run 21): the slice misses setup by 38.5 ps inside, from a landing register through bank select into a
-  data SRAM's write word, and the ingress by 51.0 ps at its cluster flits through the address hash and by 18.9 ps at
-  a broadcast valid. Both miss hold only at inputs against their budget minima (slice -24.6 ps on the landing flits,
-  ingress -24.5 ps on the cluster inputs): a repair of every such bit stopped at the slice's cap of 10% more cells
+  data SRAM's write word, and the ingress by 36.5 ps from its east port's arrival register across the strip into
+  port 0's entry valids, and by 6.2 ps at a broadcast wake (ingress_whole12). Both miss hold only at inputs against
+  their budget minima (slice -24.6 ps on the landing flits, ingress -17.2 ps on the cluster inputs): a repair of every such bit stopped at the slice's cap of 10% more cells
   and left the ingress's strip unroutable (ECO 4), so the ECOs leave those inputs' hold to the budget split
-  ([partition ECO](runs/partition_eco.rst)). The ingress keeps 2 router markers.
+  ([partition ECO](runs/partition_eco.rst)). The ingress keeps 1 router marker.
 - Top timing (top route run 21 after its second ECO): setup -9.0 ps from the credit station into the ingress's slice
   credits and -1.4 ps at slice 0's scan_out[2], hold -10.4 ps at FF on 62 broadcast flits into the stations. Flat,
   setup is -52.8 ps and hold -28.0 ps at FF, the insertion delay 680.5 ps and the skew 169.3 ps at SS. The cluster
