@@ -36,6 +36,12 @@ ECO_CLOCK_BUFFER_MASTER ?= BUFx16f_ASAP7_75t_L
 # leaf is left alone: it also clocks port 4's pointers, which then missed hold at FF by 8 ps.
 ingress_ECO_CLOCK_DELAY = clock_free_leaf10131 HB1xp67_ASAP7_75t_R
 
+# Longest clock wire, in um, that the ECO leaves without a buffer (repair_clock_nets); empty leaves the clock nets alone
+# At the top the reset synchronizers, accept registers, settings registers and station valids stand beside their pins,
+# up to 103 um from their leaf buffer, and top route run 22 gave 72 of their clock pins more than the 60 ps slew limit
+# at TT (up to 207 ps), all through routed wires (runs/top_route.rst, run 22).
+top_ECO_CLOCK_WIRE_LENGTH = 60
+
 # Inputs whose hold budget is zero in the scan shift mode but not in the functional constraints
 ingress_ECO_HOLD_ZERO_INPUTS = port_enable[*] settings_valid rst_n slice_credit[*]
 
@@ -59,6 +65,7 @@ $(1)-eco:
 	  ECO_CLOCK_BUFFERS="$$($(1)_ECO_CLOCK_BUFFERS)" ECO_CLOCK_BUFFER_MASTER=$(ECO_CLOCK_BUFFER_MASTER) \
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
 	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" ECO_CLOCK_DELAY="$$($(1)_ECO_CLOCK_DELAY)" \
+	  ECO_CLOCK_WIRE_LENGTH="$$($(1)_ECO_CLOCK_WIRE_LENGTH)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef
@@ -87,6 +94,7 @@ $(eval $(call ECO,slice))
 $(eval $(call ECO,ingress))
 $(eval $(call ECO,top))
 $(eval $(call ECO_AGAIN,ingress))
+$(eval $(call ECO_AGAIN,top))
 
 # Slack across the ingress's pins at the top, by direction, one corner a session, to choose ECO_CHAIN
 MARGIN_STAGE ?= 6_final

@@ -257,6 +257,25 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_DELAY] } {
   }
 }
 
+# Buffer long clock wires
+# At the top the reset synchronizers, accept registers, settings registers and station valids stand beside their
+# pins, up to 103 um from their leaf buffer, whose routed wire gave them up to 207 ps of clock slew at TT against the
+# limit of 60 ps (72 pins on top route run 22, runs/top_route.rst). The estimate of the same nets had 48 pins over, and none after buffers
+# every 60 um.
+if { [env_var_exists_and_non_empty ECO_CLOCK_WIRE_LENGTH] } {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE_LENGTH)
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+      [$output getNet] setSigType CLOCK
+    }
+  }
+}
+
 # Estimate changed nets from the placement and keep the extracted wires for the rest
 # repair_timing switches a routed design to routed parasitics, whose buffering then reads the router's guides
 # and stops with RSZ-0074. The placement source is kept by hiding the routes from it during the repair.
