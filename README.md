@@ -15,13 +15,14 @@ from flat timing of the routed top (specification, section Port budgets of the p
 again on top route run 21, and each partition was then repaired to those budgets by a timing ECO on its routed
 database. Signed off whole, the slice misses setup by 38.5 ps inside (slice_whole12) and the ingress by 36.5 ps across its
 strip, after a delay cell on its east port's arrival leaf and a second ECO round (ingress_whole12); both miss hold
-only at inputs against their budget minima, and the ingress keeps 1 router marker. The top is top route run 21 after a second timing ECO, which also
-brings the ingress's clock pin about 50 ps earlier by an edit of its delay chain. Signed off whole (top_whole22), it
-misses setup by 9.0 ps at 3 endpoints and hold by 10.4 ps at FF at 62, against -120.1 ps and -19.4 ps after the first
-ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers, all but 13 on the router's M8 wires
-([top route](runs/top_route.rst), run 21, second ECO). Its IR drop is 1.74% on VDD and 1.57% on VSS.
+only at inputs against their budget minima, and the ingress keeps 1 router marker. The top is top route run 22, rebuilt on the slice's
+current abstract and repaired by two timing ECO rounds, which also bring the ingress's clock pin about 50 ps earlier by
+an edit of its delay chain and buffer the long clock wires to registers beside their pins. Signed off whole
+(top_whole24), every path inside passes setup; the scan_out[1] port, 455 um from slice 0's pin, misses the nominal
+budget of the functional mode by 52.6 ps, and hold misses by 6.8 ps at FF at slice 0's L2 credit input. It has 192
+router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top route](runs/top_route.rst), run 22).
 
-![Top route run 21 after its second ECO: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run21_eco2_band.png)
+![Top route run 22 after its two ECO rounds: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run22_band.png)
 
 ## Targets
 
@@ -35,10 +36,10 @@ ECO (top_whole21), with 100 router markers, 18 LVS shorts and 1,174 drc markers,
 | Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run` |
-| Insertion delay, whole hierarchy | at most 595 ps | 680.5 ps at SS, flat on the levels of top route run 21 after its second ECO with the partitions' last ECOs (a miss; 703.3 ps on run 18, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat22), `make slice-views ingress-views` |
-| Skew, whole hierarchy | at most 100 ps | 169.3 ps at SS and 133.9 ps at FF on the same levels (a miss; 166.3 ps after run 21's first ECO, 198.9 ps on run 18) | `make flat-timing FLAT_STAGE=final` |
-| Flat timing, every mode and corner | no negative slack | top route run 21 after its second ECO: func setup -52.8 ps (SS), passes at FF; hold -19.0 ps (SS) and -28.0 ps (FF) in func, -21.0 and -28.0 ps in shift; shift setup passes (misses; -158.3 ps after the first ECO) | `make flat-timing FLAT_STAGE=final`, [top route](runs/top_route.rst) |
-| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 21 after its second ECO: setup -9.0 ps (func, SS) and hold -10.4 ps (FF) (top_whole22) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | 727.7 ps at SS, flat on the levels of top route run 22 after its two ECO rounds with the partitions' last ECOs (a miss; 680.5 ps on run 21 after its second ECO, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat24), `make slice-views ingress-views` |
+| Skew, whole hierarchy | at most 100 ps | 210.2 ps at SS and 127.2 ps at FF on the same levels (a miss; 169.3 ps on run 21 after its second ECO); the latest pins are slice 0's SRAMs and registers, whose clock chain the ECO's long-wire step buffered too (four buffers, mean 664.8 ps against 567.7 to 616.5 ps at the other slices), and top registers beside their pins (deliver[0] at 727.7 ps) | `make flat-timing FLAT_STAGE=final` |
+| Flat timing, every mode and corner | no negative slack | top route run 22 after its two ECO rounds: func setup -39.1 ps (SS, at scan_out[1]; -36.5 ps inside the ingress), passes at FF; hold -28.1 ps (SS) and -20.7 ps (FF) in func, -32.5 and -21.6 ps in shift; shift setup passes (misses; run 21 after its second ECO: setup -52.8 ps, hold -28.0 ps) | `make flat-timing FLAT_STAGE=final` (build/flat24), [top route](runs/top_route.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 22 after its two ECO rounds: setup -52.6 ps at the scan_out[1] port alone and hold -6.8 ps (FF) at slice 0's out_credit (top_whole24) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
 | Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 21 after its second ECO: 100 markers by the checker, 18 shorts in its LVS trace, 1,174 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, top_lvs22, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
@@ -128,19 +129,22 @@ measurement, not a check.
   their budget minima (slice -24.6 ps on the landing flits, ingress -17.2 ps on the cluster inputs): a repair of every such bit stopped at the slice's cap of 10% more cells
   and left the ingress's strip unroutable (ECO 4), so the ECOs leave those inputs' hold to the budget split
   ([partition ECO](runs/partition_eco.rst)). The ingress keeps 1 router marker.
-- Top timing (top route run 21 after its second ECO): setup -9.0 ps from the credit station into the ingress's slice
-  credits and -1.4 ps at slice 0's scan_out[2], hold -10.4 ps at FF on 62 broadcast flits into the stations. Flat,
-  setup is -52.8 ps and hold -28.0 ps at FF, the insertion delay 680.5 ps and the skew 169.3 ps at SS. The cluster
-  inputs' window at the top is narrow: the ingress pin's place was set by an edit of its delay chain
-  (`top_ECO_CHAIN`), after `make top-ingress-margins` showed no whole number of LVT buffers fits it.
-- Top layout (run 21 after its second ECO): 100 router markers and 18 LVS shorts where broadcast trunks cross at the
-  band's edges, and 1,174 drc markers, all but 13 on the router's M8 signal wires: short jogs and stubs beside wires
-  on the next track (M8.S.5 and others), which the technology LEF gives the router no rule for. A top routed up to M7
-  alone overflowed on 28,947 gcell edges, so M8 stays for the broadcast. The top's database still holds the slice
-  abstract of the slice's ECO 3, whose obstructions reach 0.288 um further east than the current one's, which the
-  macros check fails; the top was not rebuilt on the new abstract.
-- Top clocks: port register skew 89.6 ps against 45.5 ps at SS, and clock slew up to 140.9 ps at TT on 44 pins, the
-  worst at a settings register fixed beside its ingress pin.
+- Top timing (top route run 22 after its two ECO rounds, top_whole24): every path inside passes setup; the scan_out[1]
+  port misses by 52.6 ps the nominal 45.5 ps that the functional mode leaves the outside (slice 0's pin is 455 um from
+  the port on the east edge, through seven buffers; in run 21 it passed), and hold misses by 6.8 ps at FF from the
+  out0_credit port into slice 0 (16 endpoints). Flat (build/flat24), setup is -39.1 ps at that port and -36.5 ps
+  inside the ingress, hold -28.1 ps at SS, the insertion delay 727.7 ps and the skew 210.2 ps at SS: the ECO's
+  long-wire step also buffered slice 0's clock chain, which put slice 0 about 50 to 100 ps later than the other
+  slices. The step should be held to the register tree's leaves. The cluster inputs' window at the top is narrow: the
+  ingress pin's place was set by an edit of its delay chain (`top_ECO_CHAIN`), after `make top-ingress-margins`
+  showed no whole number of LVT buffers fits it.
+- Top layout (run 22 after its two ECO rounds): 192 router markers, 188 of them on the broadcast's M8 wires in the
+  band (76 shorts, 66 minimum steps, 46 spacings), and 9 LVS shorts between broadcast nets there; run 21 had 100
+  markers and 18 shorts. The drc markers of run 21 lay on the same M8 wires: short jogs and stubs beside wires on the
+  next track, which the technology LEF gives the router no rule for. A top routed up to M7 alone overflowed on 28,947
+  gcell edges, so M8 stays for the broadcast.
+- Top clocks: port register skew 69.2 ps against 45.5 ps at SS, and clock slew up to 80.6 ps at TT on 14 pins (140.9
+  ps on 44 in run 21), the worst at a reset register beside its slice pin.
 - Port buffers: 3,523 top ports meet the partitions' pins over plain wires with no buffer, which sign-off's electrical
   check fails. The strip and the slices stand at the die's edges with no rows between them and their ports.
 - At a release only the design's own bench binds for mutants, which is the top bench: both partitions would fail
