@@ -532,6 +532,16 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 0
      - 100
      - 6,794 (cells)
+   * - ``xbar_top``
+     - `top route`_ 22 on the slice's ECO 5 abstract, two ECO rounds with the long clock wires buffered (top_whole24)
+     - GDS, whole sign-off
+     - -52.6 (scan_out[1]; inside passes)
+     - -53
+     - -6.8 (FF, 16 endpoints)
+     - 0
+     - 192
+     - 6,874 (cells)
+
 
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst

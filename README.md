@@ -32,7 +32,7 @@ router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top 
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole22, slice_whole12 and ingress_whole12, [bench and mutants](runs/bench_mutants.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole24, slice_whole12 and ingress_whole12, [bench and mutants](runs/bench_mutants.rst) |
 | Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes |
 | Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run` |
@@ -40,7 +40,7 @@ router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top 
 | Skew, whole hierarchy | at most 100 ps | 210.2 ps at SS and 127.2 ps at FF on the same levels (a miss; 169.3 ps on run 21 after its second ECO); the latest pins are slice 0's SRAMs and registers, whose clock chain the ECO's long-wire step buffered too (four buffers, mean 664.8 ps against 567.7 to 616.5 ps at the other slices), and top registers beside their pins (deliver[0] at 727.7 ps) | `make flat-timing FLAT_STAGE=final` |
 | Flat timing, every mode and corner | no negative slack | top route run 22 after its two ECO rounds: func setup -39.1 ps (SS, at scan_out[1]; -36.5 ps inside the ingress), passes at FF; hold -28.1 ps (SS) and -20.7 ps (FF) in func, -32.5 and -21.6 ps in shift; shift setup passes (misses; run 21 after its second ECO: setup -52.8 ps, hold -28.0 ps) | `make flat-timing FLAT_STAGE=final` (build/flat24), [top route](runs/top_route.rst) |
 | Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 22 after its two ECO rounds: setup -52.6 ps at the scan_out[1] port alone and hold -6.8 ps (FF) at slice 0's out_credit (top_whole24) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
-| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 21 after its second ECO: 100 markers by the checker, 18 shorts in its LVS trace, 1,174 drc markers in 260 of 1,296 windows, all but 13 on the router's M8 wires (misses) | whole `signoff run`, top_lvs22, [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
+| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 22 after its two ECO rounds: 192 markers by the checker, 9 shorts in its LVS trace, 1,175 drc markers in 260 of 1,296 windows, all but 2 on the router's M8 wires in the band (misses) | whole `signoff run` (top_whole24), [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
@@ -48,7 +48,7 @@ router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top 
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 21 after its second ECO: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | `signoff --only power,ir` on the top (top_ir22b), whole runs slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 22 after its two ECO rounds: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole runs top_whole24, slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
@@ -104,8 +104,10 @@ it failing on a bad input:
 
 `make top-early-route` gives the top's early global route with the partitions as blocks. `make model` runs the
 Murphi models outside CI. `make slice-eco`, `ingress-eco` and `top-eco` repair a routed level to its committed
-constraints (`flow/common/eco.tcl`, settings per level in `flow/eco.mk`), and `make slice-final-only` (and so on)
-then runs the final stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
+constraints (`flow/common/eco.tcl`, settings per level in `flow/eco.mk`: delay cells in front of named clock
+buffers, buffers on long clock wires, the ingress's clock chain edit), `make ingress-eco-again` and `top-eco-again` run
+a second round on the first round's routed database, and `make slice-final-only` (and so on) then runs the final
+stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
 at the top, one corner a session, which sets the edit of the ingress's clock chain (`top_ECO_CHAIN`); it is a
 measurement, not a check.
 
@@ -140,7 +142,7 @@ measurement, not a check.
   showed no whole number of LVT buffers fits it.
 - Top layout (run 22 after its two ECO rounds): 192 router markers, 188 of them on the broadcast's M8 wires in the
   band (76 shorts, 66 minimum steps, 46 spacings), and 9 LVS shorts between broadcast nets there; run 21 had 100
-  markers and 18 shorts. The drc markers of run 21 lay on the same M8 wires: short jogs and stubs beside wires on the
+  markers and 18 shorts. Its 1,175 drc markers lie on the same M8 wires, all but 2 M4 spacings: short jogs and stubs beside wires on the
   next track, which the technology LEF gives the router no rule for. A top routed up to M7 alone overflowed on 28,947
   gcell edges, so M8 stays for the broadcast.
 - Top clocks: port register skew 69.2 ps against 45.5 ps at SS, and clock slew up to 80.6 ps at TT on 14 pins (140.9
