@@ -70,6 +70,10 @@ set_input_delay {*}$outside -min 85 $valid_inputs
 set_input_delay {*}$outside -max 570 [get_ports rst_n]
 set_input_delay {*}$outside -min 125 [get_ports rst_n]
 
+# rst_n also forces out_valid to 0, which needs no timing. Its release meets the drain register at 0 (an assertion in
+# slice_drain checks it), and its assertion comes from the top's reset synchronizer at any phase.
+set_false_path -from [get_ports rst_n] -to [get_ports out_valid]
+
 # Credit to the credit station
 set_output_delay {*}$outside -max 425 [get_ports credit_return]
 set_output_delay {*}$outside -min 0 [get_ports credit_return]

@@ -70,8 +70,8 @@ The clusters and the L2 slices form the other end of the block's credit links, a
 - A cluster starts from zero credits and sends only after the block has returned them on ``in<p>_credit``.
 - While ``rst_n`` is low, both ends drop the flits and credits that they hold.
 
-The block returns no cluster credits until the port mask has arrived from the APB block, so holding ``presetn`` low
-also holds the clusters back. An APB reset sets every port enabled again, and software that had disabled ports must
+After a fabric reset the block returns no initial cluster credits until the port mask has arrived from the APB block,
+so holding ``presetn`` low then also holds the clusters back. Traffic already running is not affected by ``presetn``. An APB reset sets every port enabled again, and software that had disabled ports must
 write ``PORT_ENABLE`` once more. After a write, ``STATUS.settings_synced`` shows when the new mask is in force.
 
 APB clock
@@ -79,8 +79,9 @@ APB clock
 
 ``pclk`` runs at 100 MHz (10 ns) in both modes, with any phase against ``clk``. The register block is a plain APB
 slave without ``pprot`` and ``pstrb``, on a 12-bit byte address. Counter reads cross to ``clk`` and back, so they add
-wait states and need both clocks running. ``presetn`` is synchronized inside the block and can be driven from any
-source.
+wait states and need both clocks running. ``pclk`` may stop while no APB transfer or settings word is outstanding.
+After a fabric reset the clusters get their credits only once it runs again. ``presetn`` is synchronized inside the
+block and can be driven from any source.
 
 Scan
 ====

@@ -5,7 +5,8 @@ Opotiki-XBAR interface
 ``xbar_top`` connects eight cluster request links and four L2 slice links on the fabric clock ``clk``, an APB slave on
 its own clock ``pclk``, and the scan chains. A link carries at most one 283-bit flit per cycle and runs on credits.
 All fabric signals are sampled and driven on the rising edge of ``clk``, and all APB signals on the rising edge of
-``pclk``. In this document p is a cluster port (0 to 7) and s an L2 slice port (0 to 3).
+``pclk``. A value at an edge, and the edge at which a signal is 1, mean the value that this edge samples. In this
+document p is a cluster port (0 to 7) and s an L2 slice port (0 to 3).
 
 Ports
 =====
@@ -262,8 +263,8 @@ Edge n below is the n-th rising edge of ``clk`` after ``rst_n`` rises at the pin
 
 The APB block sends the settings word once it sees the fabric out of reset and ``presetn`` has ended. Because the word
 crosses from ``pclk``, the first credit normally comes later than edge 8, a few ``pclk`` cycles after the later of the
-two resets ends. While ``presetn`` is held low, no credits are returned. ``out<s>_flit`` is undefined until the first
-flit after a reset.
+two resets ends. While ``presetn`` is held low no settings word is sent, so initial credits that wait for one stay
+held. ``out<s>_flit`` is undefined until the first flit after a reset.
 
 On the APB side, ``apb_pready`` is 0 while the APB logic is in reset. The APB logic leaves reset within 4 ``pclk``
 cycles of ``presetn`` rising. A transfer that begins earlier is extended with wait states and completes after that.
@@ -273,10 +274,10 @@ Resets at the pins
 
 ``rst_n`` can be asserted at any time without regard to ``clk``. It must stay low for at least one ``clk`` period, and
 ``clk`` must run while the reset is applied, because the fabric flops reset synchronously. The same holds for
-``presetn`` and ``pclk``. From the fourth ``clk`` edge after ``rst_n`` falls until the start-up above,
-``in<p>_credit`` and ``out<s>_valid`` are 0, and ``in<p>_valid`` and ``out<s>_credit`` are ignored. Flits held in the
-block are dropped, and the counters return to 0. The APB registers keep their values, and ``STATUS.fabric_reset``
-reads 1 until the APB side sees the fabric out of reset.
+``presetn`` and ``pclk``. From the fall of ``rst_n`` until the start-up above, ``in<p>_credit`` and ``out<s>_valid``
+are 0. From the fourth ``clk`` edge after the fall, ``in<p>_valid`` and ``out<s>_credit`` are ignored. Flits held in
+the block are dropped, and the counters return to 0. The APB registers keep their values, and
+``STATUS.fabric_reset`` reads 1 from the fall of ``rst_n`` until the third ``pclk`` edge after its rise.
 
 ``presetn`` resets only the APB registers and the settings transfer. Traffic continues with the current port mask
 until the settings word, now 0xFF, arrives. After that every port is enabled and returns any credits it held back. The
@@ -366,8 +367,9 @@ Port enable
 -----------
 
 A write to ``PORT_ENABLE`` is sent to the fabric as a whole word. ``STATUS.settings_synced`` is 0 from the write until
-the fabric has taken the word, and from the start of either reset until the word sent after it has been taken. A
-disabled port returns no credits. It still accepts the flits that its cluster sends on credits it already holds, and
+the fabric has taken the word, and from the start of either reset until the word sent after it has been taken. A read
+whose setup phase comes four or more ``pclk`` cycles after the write completes, or six or more after the later reset
+ends, reads it as 1 unless another write or reset comes between. A disabled port returns no credits. It still accepts the flits that its cluster sends on credits it already holds, and
 delivers them normally. It counts the credits it holds back, and when it is enabled again it returns exactly that
 count, one per cycle. Once the port is enabled again and its queue is empty, the cluster holds four credits.
 

@@ -140,9 +140,12 @@ registers, away from the banks, because the slice's central channel has no room 
 budgets`_).
 
 The credit for an entry read at edge D (D = A+5 without contention) is in the slice's credit register at D+1, in the
-credit station at D+2 and in the ingress credit counter at D+3. A flit waiting for that credit is granted in the next
-cycle, and the cluster sees the freed port credit at D+5. The accept path uses six of its eight allowed cycles. The
-two spare cycles are kept for a repair stage, and any stage added is recorded here with its reason.
+credit station at D+2 and in the ingress credit counter at D+3. A flit waiting for that credit is granted at D+4, the
+port drives the freed credit on ``in<p>_credit`` from D+5, and the cluster samples it at D+6 (A+11 without
+contention). The credit output register is a stage of its own: the port registers ``in<p>_credit`` from its owed count
+one edge after the pop, so that the pin is driven from a flop beside it and meets its 454.5 ps output budget. The
+accept path uses six of its eight allowed cycles. The two spare cycles are kept for a repair stage, and any stage added
+is recorded here with its reason.
 
 Flow control and credits
 ========================
@@ -288,6 +291,14 @@ registered once per partition instance in the top and once more at the entry of 
 reset within 4 ``clk`` cycles of ``rst_n`` rising. A fabric flop has a synchronous reset from that registered signal
 or no reset, because no ASAP7 scan flop has an asynchronous one. Each reset is also synchronized into the other
 domain, and both sides of every handshake are held in reset while either reset is asserted.
+
+The link outputs are forced to 0 from the fall of ``rst_n``, because their registers are reset only at the third edge
+and a link partner may count from edge 1. The top ANDs each ingress ``in_credit`` with the output of the fabric reset
+synchronizer, and it asserts each slice's ``rst_n`` with that output too, so that the slice's ``out_valid``, which is
+ANDed with its ``rst_n``, is 0 at once. The fabric side of the handshakes also stays in reset until the APB side has
+seen the fabric reset, through the APB side's copy of that reset brought back into ``clk``. The APB side resets its
+toggles only at a ``pclk`` edge, so after a short ``rst_n`` the fabric would otherwise take a stale request and an old
+settings word.
 
 .. list-table::
    :header-rows: 1

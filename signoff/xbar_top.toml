@@ -77,7 +77,13 @@ reason = "the settings word and the snapshot index are held by the APB side unti
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a reset synchronizer in each domain"
+reason = "both resets assert asynchronously at the pins and are released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_cross_pclk.stage2"]
+modes = ["func"]
+reason = "the APB side's copy of the fabric reset holds the fabric half of both handshakes until the APB half has been reset; it asserts asynchronously and is released through a reset synchronizer in clk"
 
 # Bumps on the M9 straps, 16 um pads every 50 um for each rail, written by scripts/power_sources.py
 [power]

@@ -296,18 +296,19 @@ module xbar_slice_tb;
     return text;
   endfunction
 
+  // out_valid is forced to 0 while rst_n is low, and credit_return follows the drain register alone
   function automatic void check_outputs();
-    if (out_valid !== out_expect) begin
-      fail($sformatf("out_valid is %b, expected %b", out_valid, out_expect));
+    if (out_valid !== (out_expect && rst_n)) begin
+      fail($sformatf("out_valid is %b, expected %b (rst_n %b)", out_valid, out_expect && rst_n, rst_n));
     end
     if (out_valid && out_flit !== out_expect_flit) begin
       fail($sformatf("out_flit carried flit %0d, expected flit %0d", number_of(out_flit), number_of(out_expect_flit)));
     end
-    if (!out_valid && flit_known && out_flit !== last_flit) begin
+    if (!out_expect && flit_known && out_flit !== last_flit) begin
       fail($sformatf("out_flit changed without out_valid, from flit %0d", number_of(last_flit)));
     end
-    if (credit_return !== out_valid) begin
-      fail($sformatf("credit_return is %b with out_valid %b", credit_return, out_valid));
+    if (credit_return !== out_expect) begin
+      fail($sformatf("credit_return is %b, expected %b", credit_return, out_expect));
     end
   endfunction
 
@@ -340,8 +341,9 @@ module xbar_slice_tb;
     // The drain payload loads at the edge that presents its flit
     if (drain_sampled) begin
       for (int g = 0; g < FLIT_GATE_GROUPS; g++) begin
-        if (drain_enable_before[g] !== (out_valid || reset_before)) begin
-          fail($sformatf("drain gate %0d enable was %b ahead of out_valid %b", g, drain_enable_before[g], out_valid));
+        if (drain_enable_before[g] !== (out_expect || reset_before)) begin
+          fail($sformatf("drain gate %0d enable was %b ahead of the drain register %b", g, drain_enable_before[g],
+                         out_expect));
         end
       end
     end
@@ -607,9 +609,12 @@ module xbar_slice_tb;
         check_banks();
       end
     end
-    if (model_live && out_valid === 1'b1) begin
+    if (model_live && out_expect) begin
       last_flit = out_flit;
       flit_known = 1'b1;
+      flits_dropped += int'(!rst_n);
+    end
+    if (model_live && out_valid === 1'b1) begin
       flits_delivered++;
       l2_held++;
       if (l2_held > L2_ENTRIES) begin

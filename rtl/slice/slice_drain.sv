@@ -7,6 +7,7 @@ module slice_drain
   input  logic                         clk,
   input  logic                         clk_root,
   input  logic                         reset,
+  input  logic                         link_rst_n,
   input  logic                         scan_en,
   input  logic                         stored,
   input  logic [BANKS-1:0]             head_bank,
@@ -98,10 +99,21 @@ module slice_drain
   end
 
   // Return the credit with the flit, both at D+1
-  assign out_valid = drain_valid;
+  // out_valid is 0 while the partition's rst_n is low, which the top asserts at the fall of its rst_n pin, so that an
+  // L2 slice that leaves reset at edge 1 sees no valid from before the reset (specification, Resets).
+  assign out_valid = drain_valid & link_rst_n;
   assign credit_return = drain_valid;
 
   assign busy = drain_load | drain_valid | credit_in;
+
+  // Check that the release of rst_n meets the drain register at 0, so that it never raises out_valid. The slice's
+  // timing exception from rst_n to out_valid rests on this (constraints, slice). reset is rst_n one edge earlier.
+  always @(posedge clk) begin
+    if (link_rst_n && reset) begin
+      assert (!drain_valid)
+      else $error("out_valid's register was 1 when rst_n was released");
+    end
+  end
 
   // Check the credit count stays in range
   always @(posedge clk) begin

@@ -125,6 +125,7 @@ module xbar_slice
     .clk(clk),
     .clk_root(clk_root),
     .reset(reset),
+    .link_rst_n(rst_n),
     .scan_en(scan_en),
     .stored(stored),
     .head_bank(head_bank),

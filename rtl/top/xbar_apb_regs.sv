@@ -70,6 +70,7 @@ module xbar_apb_regs
   logic [COUNT_W-1:0] snapshot;
 
   logic link_rst_clk_n;
+  logic apb_seen_clk_n;
   logic settings_req_sync;
   logic settings_ack;
   logic settings_take;
@@ -203,8 +204,17 @@ module xbar_apb_regs
   assign apb_pready = apb_rst_n & !counter_wait;
   assign apb_pslverr = access & (write_error | read_error | fabric_error);
 
-  // Reset the fabric half of the handshakes with either reset
-  assign link_rst_clk_n = fabric_rst_n & apb_rst_clk_n;
+  // Reset the fabric half of the handshakes with either reset, and hold it until the APB half has seen the fabric
+  // reset. The APB half is reset on a pclk edge, so a short rst_n leaves its toggles stale for up to one pclk period
+  // after the fabric is released; the fabric half then waits for the APB side's copy of the fabric reset, brought
+  // back into clk, so that it takes only the settings word sent after the reset (specification, Resets).
+  reset_sync u_apb_seen_sync (
+    .clk(clk),
+    .rst_n_in(fabric_rst_pclk_n),
+    .rst_n_out(apb_seen_clk_n)
+  );
+
+  assign link_rst_clk_n = fabric_rst_n & apb_rst_clk_n & apb_seen_clk_n;
 
   sync_2ff u_settings_req_sync (
     .clk(clk),

@@ -85,6 +85,8 @@ module xbar_top
   logic apb_rst_clk_n;
   logic ingress_rst_n;
   logic [SLICES-1:0] slice_rst_n;
+  logic [SLICES-1:0] slice_link_rst_n;
+  logic [PORTS-1:0] ingress_credit;
   logic [PORTS-1:0] bcast_lane_rst_n;
   logic [SLICES-1:0] bcast_slice_rst_n;
   logic credit_rst_n;
@@ -172,34 +174,39 @@ module xbar_top
     regs_rst_n <= fabric_rst_n;
   end
 
+  // Hold each slice's reset from the fall of rst_n, through its release by the instance's register
+  // The slice forces out_valid to 0 while its rst_n is low, so an L2 slice that leaves reset at edge 1 sees no valid
+  // from before the reset (specification, Resets).
+  assign slice_link_rst_n = slice_rst_n & {SLICES{fabric_rst_n}};
+
   // Ingress
   xbar_ingress u_ingress (
     .clk(clk),
     .rst_n(ingress_rst_n),
     .in0_valid(in0_valid),
     .in0_flit(in0_flit),
-    .in0_credit(in0_credit),
+    .in0_credit(ingress_credit[0]),
     .in1_valid(in1_valid),
     .in1_flit(in1_flit),
-    .in1_credit(in1_credit),
+    .in1_credit(ingress_credit[1]),
     .in2_valid(in2_valid),
     .in2_flit(in2_flit),
-    .in2_credit(in2_credit),
+    .in2_credit(ingress_credit[2]),
     .in3_valid(in3_valid),
     .in3_flit(in3_flit),
-    .in3_credit(in3_credit),
+    .in3_credit(ingress_credit[3]),
     .in4_valid(in4_valid),
     .in4_flit(in4_flit),
-    .in4_credit(in4_credit),
+    .in4_credit(ingress_credit[4]),
     .in5_valid(in5_valid),
     .in5_flit(in5_flit),
-    .in5_credit(in5_credit),
+    .in5_credit(ingress_credit[5]),
     .in6_valid(in6_valid),
     .in6_flit(in6_flit),
-    .in6_credit(in6_credit),
+    .in6_credit(ingress_credit[6]),
     .in7_valid(in7_valid),
     .in7_flit(in7_flit),
-    .in7_credit(in7_credit),
+    .in7_credit(ingress_credit[7]),
     .port_enable(port_enable),
     .settings_valid(settings_valid),
     .bcast_valid(bcast_valid),
@@ -211,6 +218,20 @@ module xbar_top
     .scan_in(scan_in[INGRESS_SCAN_LSB +: INGRESS_SCAN_CHAINS]),
     .scan_out(scan_out[INGRESS_SCAN_LSB +: INGRESS_SCAN_CHAINS])
   );
+
+  // Force the port credits to 0 from the fall of rst_n, so that a cluster that leaves reset at edge 1 counts no credit
+  // from before the reset (specification, Resets). The ingress's credit registers are reset only at the third edge.
+  assign {in7_credit, in6_credit, in5_credit, in4_credit, in3_credit, in2_credit, in1_credit, in0_credit} =
+    ingress_credit & {PORTS{fabric_rst_n}};
+
+  // Check that the release of fabric_rst_n meets every credit register at 0, so that it never raises a port credit.
+  // The gates' timing exception from the synchronizer rests on this (constraints, top functional mode).
+  always @(posedge clk) begin
+    if (fabric_rst_n && !ingress_rst_n) begin
+      assert (ingress_credit == '0)
+      else $error("a port credit was 1 when the fabric reset was released");
+    end
+  end
 
   // Broadcast station
   xbar_bcast_station u_bcast_station (
@@ -238,7 +259,7 @@ module xbar_top
   // Slices
   xbar_slice u_slice0 (
     .clk(clk),
-    .rst_n(slice_rst_n[0]),
+    .rst_n(slice_link_rst_n[0]),
     .wake(station_wake[0]),
     .land_valid(land_valid[0]),
     .land_flit(station_flit),
@@ -253,7 +274,7 @@ module xbar_top
 
   xbar_slice u_slice1 (
     .clk(clk),
-    .rst_n(slice_rst_n[1]),
+    .rst_n(slice_link_rst_n[1]),
     .wake(station_wake[1]),
     .land_valid(land_valid[1]),
     .land_flit(station_flit),
@@ -268,7 +289,7 @@ module xbar_top
 
   xbar_slice u_slice2 (
     .clk(clk),
-    .rst_n(slice_rst_n[2]),
+    .rst_n(slice_link_rst_n[2]),
     .wake(station_wake[2]),
     .land_valid(land_valid[2]),
     .land_flit(station_flit),
@@ -283,7 +304,7 @@ module xbar_top
 
   xbar_slice u_slice3 (
     .clk(clk),
-    .rst_n(slice_rst_n[3]),
+    .rst_n(slice_link_rst_n[3]),
     .wake(station_wake[3]),
     .land_valid(land_valid[3]),
     .land_flit(station_flit),
