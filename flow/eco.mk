@@ -23,18 +23,16 @@ ingress_ECO_HOLD = 0
 slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 
 # Clock buffers to move toward their registers and size up, and the size they take
-# At the ingress these four drive the 57 entry clock pins over the 60 ps clock slew limit at TT (sign-off run
-# ingress13), all through their routed wires.
-ingress_ECO_CLOCK_BUFFERS = clock_gate_buffer9757 clock_gate_buffer9767 clock_gate_buffer9838 clock_gate_buffer9944
+# None is named for the present layout. The four that the layout at 443d61a needed are in flow/archive.
 ECO_CLOCK_BUFFER_MASTER ?= BUFx16f_ASAP7_75t_L
 
 # Clock buffers to delay, each with the delay cell that goes in front of it
 # The east port's arrival registers, on their own free-running leaf, missed setup by 51.0 ps at SS from the cluster
 # flits through the address hash (ingress_whole11). One HB1xp67 there measured +32 ps on those paths and -40 ps on the
 # paths that they launch, whose worst (bcast_wake[2], through RVT AND gates) kept 7.8 ps, and cost no hold at FF on
-# the leaf's registers (STA on ingress_whole11's layout and parasitics, runs/partition_eco.rst). Port 6's arrival
-# leaf is left alone: it also clocks port 4's pointers, which then missed hold at FF by 8 ps.
-ingress_ECO_CLOCK_DELAY = clock_free_leaf10131 HB1xp67_ASAP7_75t_R
+# the leaf's registers (STA on ingress_whole11's layout and parasitics, runs/partition_eco.rst). The leaf is found
+# from its register, since the tree's names change with the placement.
+ingress_ECO_CLOCK_DELAY = register:g_port[7].u_port.arrival[0] HB1xp67_ASAP7_75t_R
 
 # Longest clock wire, in um, that the ECO leaves without a buffer (repair_clock_nets); empty leaves the clock nets alone
 # At the top the reset synchronizers, accept registers, settings registers and station valids stand beside their pins,

@@ -214,7 +214,9 @@ if { [env_var_exists_and_non_empty ECO_CHAIN] } {
 }
 
 # Delay the listed clock buffers: ECO_CLOCK_DELAY gives pairs of a clock buffer and a delay master, which goes in
-# front of the buffer's input, next to it
+# front of the buffer's input, next to it. A buffer given as register:NAME is the one that clocks that register,
+# whose name is written without the database's escapes and with or without its cell suffix, since the tree's
+# buffer names change with every placement.
 # At the ingress the free-running leaf of the east port's arrival registers clocks them about 55 ps before the
 # gated entry registers that set the budgets' mean arrival, so the cluster flits through the address hash and the
 # strip's length reach them late (ingress_whole11, runs/partition_eco.rst). The delay moves setup slack from the
@@ -222,6 +224,26 @@ if { [env_var_exists_and_non_empty ECO_CHAIN] } {
 set delayed_clock_buffers {}
 if { [env_var_exists_and_non_empty ECO_CLOCK_DELAY] } {
   foreach {name master_name} $::env(ECO_CLOCK_DELAY) {
+    if { [string match register:* $name] } {
+      set register [string range $name 9 end]
+      set found {}
+      foreach candidate [$block getInsts] {
+        set plain [string map {\\ ""} [$candidate getName]]
+        if { $plain eq $register || [string first "${register}\$" $plain] == 0 } {
+          lappend found $candidate
+        }
+      }
+      if { [llength $found] != 1 || [[lindex $found 0] findITerm CLK] eq "NULL" } {
+        utl::error FLW 946 "eco: $name gives [llength $found] registers, not one"
+      }
+      set name NULL
+      foreach iterm [[[[lindex $found 0] findITerm CLK] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set name [[$iterm getInst] getName]
+        }
+      }
+      puts "eco: $register is clocked by $name"
+    }
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
       utl::error FLW 942 "eco: no clock buffer $name"
