@@ -76,12 +76,15 @@ reason = "the settings word and the snapshot index are held by the APB side unti
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_rst_sync_clk.stage1", "u_rst_sync_clk.rst_n_out", "u_rst_cross_pclk.stage1", "u_rst_cross_pclk.rst_n_out",
+      "u_rst_sync_pclk.stage1", "u_rst_sync_pclk.rst_n_out", "u_presetn_cross_clk.stage1", "u_presetn_cross_clk.rst_n_out"]
 modes = ["func"]
 reason = "both resets assert asynchronously at the pins and are released through a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_cross_pclk.stage2"]
+from = ["u_rst_cross_pclk.rst_n_out"]
+to = ["u_apb_regs.u_apb_seen_sync.stage1", "u_apb_regs.u_apb_seen_sync.rst_n_out"]
 modes = ["func"]
 reason = "the APB side's copy of the fabric reset holds the fabric half of both handshakes until the APB half has been reset; it asserts asynchronously and is released through a reset synchronizer in clk"
 
