@@ -46,8 +46,9 @@ set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports out*_cre
 set_input_delay {*}$outside -min 0 [get_ports out*_credit]
 
 # Each slice forces out_valid to 0 while its rst_n is low. The release meets the drain register at 0 (an assertion in
-# slice_drain checks it), and the assertion comes from the reset synchronizer at any phase, so the gate is not timed.
-set_false_path -through [get_pins u_slice*/rst_n] -to [get_ports out*_valid]
+# slice_drain checks it), and the assertion comes from the reset synchronizer at any phase, so the gate is not timed,
+# to the port or to the delivery registers.
+set_false_path -through [get_pins u_slice*/rst_n] -through [get_pins u_slice*/out_valid]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -40,6 +40,10 @@ ingress_ECO_CLOCK_DELAY = register:g_port[7].u_port.arrival[0] HB1xp67_ASAP7_75t
 # at TT (up to 207 ps), all through routed wires (runs/top_route.rst, run 22).
 top_ECO_CLOCK_WIRE_LENGTH = 60
 
+# Clock nets, by name pattern, that the long-wire step leaves alone: at the top the root of the partitions' clocks and
+# their chains and delay cells, which the tree stage balances
+top_ECO_CLOCK_WIRE_SKIP = partition_clock_root_clk u_*_clock_*
+
 # Inputs whose hold budget is zero in the scan shift mode but not in the functional constraints
 ingress_ECO_HOLD_ZERO_INPUTS = port_enable[*] settings_valid rst_n slice_credit[*]
 
@@ -63,7 +67,7 @@ $(1)-eco:
 	  ECO_CLOCK_BUFFERS="$$($(1)_ECO_CLOCK_BUFFERS)" ECO_CLOCK_BUFFER_MASTER=$(ECO_CLOCK_BUFFER_MASTER) \
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
 	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" ECO_CLOCK_DELAY="$$($(1)_ECO_CLOCK_DELAY)" \
-	  ECO_CLOCK_WIRE_LENGTH="$$($(1)_ECO_CLOCK_WIRE_LENGTH)" \
+	  ECO_CLOCK_WIRE_LENGTH="$$($(1)_ECO_CLOCK_WIRE_LENGTH)" ECO_CLOCK_WIRE_SKIP="$$($(1)_ECO_CLOCK_WIRE_SKIP)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef

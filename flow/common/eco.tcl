@@ -284,9 +284,47 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_DELAY] } {
 # pins, up to 103 um from their leaf buffer, whose routed wire gave them up to 207 ps of clock slew at TT against the
 # limit of 60 ps (72 pins on top route run 22, runs/top_route.rst). The estimate of the same nets had 48 pins over, and none after buffers
 # every 60 um.
+# The nets that ECO_CLOCK_WIRE_SKIP names are left alone: at the top the partitions' clock chains, whose buffers the
+# tree stage placed to balance each partition's insertion delay. A buffer there put slice 0 about 50 to 100 ps later
+# than the other slices (flat timing build/flat24). repair_clock_nets stops on a dont_touch net (RSZ-3006), so the
+# buffers that it puts on those nets, and on the nets that it splits from them, are taken out again.
 if { [env_var_exists_and_non_empty ECO_CLOCK_WIRE_LENGTH] } {
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE_LENGTH)
+  set added {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" } {
+      lappend added $inst
+    }
+  }
+  set skipped_nets {}
+  if { [env_var_exists_and_non_empty ECO_CLOCK_WIRE_SKIP] } {
+    foreach net [$block getNets] {
+      foreach pattern $::env(ECO_CLOCK_WIRE_SKIP) {
+        if { [string match $pattern [$net getName]] } {
+          lappend skipped_nets [$net getName]
+          break
+        }
+      }
+    }
+  }
+  set taken_out {}
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach inst $added {
+      set input [[$inst findITerm A] getNet]
+      if { $input ne "NULL" && [$input getName] in $skipped_nets && [$inst getName] ni $taken_out } {
+        lappend taken_out [$inst getName]
+        lappend skipped_nets [[[$inst findITerm Y] getNet] getName]
+        set grown 1
+      }
+    }
+  }
+  if { [llength $taken_out] > 0 } {
+    remove_buffers {*}$taken_out
+  }
+  puts "eco: [llength $added] long-wire clock buffers, [llength $taken_out] taken out of the nets that ECO_CLOCK_WIRE_SKIP names"
   foreach inst [$block getInsts] {
     if { [dict exists $before [$inst getName]] } {
       continue
