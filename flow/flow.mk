@@ -23,7 +23,7 @@ $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(2)/base
 $(1)_RUN = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(NUM_CORES) \
   DONT_USE_CELLS="$$(DONT_USE_CELLS)" $$(if $$(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$$(ROUTE_PASSES))
 
-.PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-final-only $(1)-abstract $(1)-views $(1)-check
+.PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-route-only $(1)-final $(1)-final-only $(1)-abstract $(1)-views $(1)-check
 
 $(1)-synth:
 	$$($(1)_RUN) synth
@@ -49,6 +49,12 @@ $(1)-route:
 
 $(1)-final:
 	$$($(1)_RUN) finish
+
+# The detailed route alone, from 5_1_grt.odb, by the flow's do- targets
+# The top's global route is built on the partitions' early views (VIEW_STAGE=4_1_cts). Their final views, written
+# after their routes, are newer, and the stock target would start the top again from synthesis.
+$(1)-route-only:
+	$$($(1)_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage alone, from 5_route.odb, by the flow's do- targets, which don't compare dates with the earlier stages
 # After a timing ECO to edited constraints, the stock target would start again from synthesis, since the SDC is newer.
