@@ -18,6 +18,9 @@ module xbar_tb;
   localparam longint RUN_LIMIT_CYCLES = 120000;
   localparam int APB_WAIT_LIMIT = 16;
   localparam int PROGRESS_CYCLES = 2000;
+  localparam int SHORT_PULSES = 16;
+  localparam int SETTINGS_PULSES = 12;
+  localparam int WRITE_ROUNDS = 3;
 
   // Clocks and resets
   real period_ns;
@@ -526,7 +529,88 @@ module xbar_tb;
     end
   endfunction
 
+  // Edges of clk and pclk since rst_n last rose
+  int rise_edges = 1000;
+  int rise_pclk_edges = 1000;
+  realtime clk_rise_time = 0.0;
+  int quiet_edges_checked = 0;
+  int first_credit_edge = -1;
+  int first_credit_pclk_edge = -1;
+
+  // Restart the pclk count at the fall, because a short pulse can end between two pclk edges
+  always @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_pclk_edges = 0;
+    end else if (rise_pclk_edges < 1000) begin
+      rise_pclk_edges++;
+    end
+  end
+
+  function automatic string add_name(string list, string name);
+    return list == "" ? name : {list, ", ", name};
+  endfunction
+
+  // Check that no link output is 1 at edges 1 to 4 after the rise
+  function automatic void check_quiet_outputs(int edge_number);
+    string high_outputs;
+    high_outputs = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (in_credit[p] !== 1'b0) begin
+        high_outputs = add_name(high_outputs, $sformatf("in%0d_credit", p));
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (out_valid[s] !== 1'b0) begin
+        high_outputs = add_name(high_outputs, $sformatf("out%0d_valid", s));
+      end
+    end
+    if (high_outputs != "") begin
+      fail($sformatf("%s sampled 1 at edge %0d after rst_n rose", high_outputs, edge_number));
+    end
+  endfunction
+
+  // Check the link outputs that each clk edge samples after rst_n rises
+  // A credit before the second pclk edge after the rise is one that a settings word sent before the reset has
+  // released, because the APB side sees the fabric leave reset through two flops on pclk.
+  always @(posedge clk) begin
+    string early_credits;
+    clk_rise_time = $realtime;
+    if (!rst_n) begin
+      rise_edges = 0;
+      first_credit_edge = -1;
+      first_credit_pclk_edge = -1;
+    end else begin
+      if (rise_edges < 1000) begin
+        rise_edges++;
+      end
+      if (rise_edges <= 4) begin
+        check_quiet_outputs(rise_edges);
+        quiet_edges_checked++;
+      end
+      early_credits = "";
+      for (int p = 0; p < PORTS; p++) begin
+        if (in_credit[p] === 1'b1) begin
+          if (first_credit_edge < 0) begin
+            first_credit_edge = rise_edges;
+            first_credit_pclk_edge = rise_pclk_edges;
+          end
+          if (rise_pclk_edges < 2) begin
+            early_credits = add_name(early_credits, $sformatf("in%0d_credit", p));
+          end
+        end
+      end
+      if (early_credits != "") begin
+        fail($sformatf("%s sampled 1 at edge %0d after rst_n rose, with %0d pclk edges since the rise, fewer than 2",
+                       early_credits, rise_edges, rise_pclk_edges));
+      end
+    end
+  end
+
   always @(negedge clk) begin
+    // Check what the next edge samples ahead of the link partners
+    if (rst_n && rise_edges < 4) begin
+      check_quiet_outputs(rise_edges + 1);
+    end
     track_reset();
     if (fabric_up) begin
       model.clock(cycle);
@@ -843,6 +927,69 @@ module xbar_tb;
     @(negedge clk);
     #0.1;
     rst_n = 1'b1;
+  endtask
+
+  // Link outputs just before the last short pulse
+  logic [PORTS-1:0] fall_credit;
+  logic [SLICES-1:0] fall_valid;
+
+  // Drop rst_n for one clk period from now, so that exactly one clk edge falls inside the pulse
+  // Both ends are kept at least a picosecond off every clk edge, because a change on an edge would race the flops.
+  task automatic short_fabric_reset(output int phase_ps, output int width_ps);
+    int period_ps;
+    int high_ps;
+    int longest_ps;
+    period_ps = int'((clk_high_ns + clk_low_ns) * 1000.0);
+    high_ps = int'(clk_high_ns * 1000.0);
+    phase_ps = int'(($realtime - clk_rise_time) * 1000.0);
+    while (phase_ps <= 0 || phase_ps == high_ps || phase_ps >= period_ps) begin
+      #0.001;
+      phase_ps = int'(($realtime - clk_rise_time) * 1000.0);
+    end
+
+    // End the pulse before the second clk edge and off the falling edge between
+    longest_ps = 2 * period_ps - 1 - phase_ps;
+    if (longest_ps > period_ps + 50) begin
+      longest_ps = period_ps + 50;
+    end
+    width_ps = $urandom_range(longest_ps, period_ps);
+    if (phase_ps + width_ps == period_ps + high_ps) begin
+      width_ps += (width_ps < longest_ps) ? 1 : -1;
+    end
+
+    // Record the link outputs and drop rst_n
+    for (int p = 0; p < PORTS; p++) begin
+      fall_credit[p] = in_credit[p];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      fall_valid[s] = out_valid[s];
+    end
+    rst_n = 1'b0;
+    #(real'(width_ps) / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Wait for the initial credits after a short pulse, and check that the bench saw the pulse
+  task automatic wait_short_restart(string what, int checked_before, longint fall_before);
+    wait_initial_credits(what);
+    if (fall_cycle == fall_before) begin
+      fail($sformatf("%s: the link partners missed the rst_n pulse", what));
+    end
+    if (quiet_edges_checked - checked_before != 4) begin
+      fail($sformatf("%s: %0d edges checked after the rise, expected 4", what, quiet_edges_checked - checked_before));
+    end
+  endtask
+
+  // Pulse rst_n at a random phase of clk and wait for the restart
+  task automatic short_reset_pulse(string what, output int phase_ps, output int width_ps);
+    int checked_before;
+    longint fall_before;
+    checked_before = quiet_edges_checked;
+    fall_before = fall_cycle;
+    @(posedge clk);
+    #(real'($urandom_range(int'((clk_high_ns + clk_low_ns) * 1000.0) - 1, 1)) / 1000.0);
+    short_fabric_reset(phase_ps, width_ps);
+    wait_short_restart(what, checked_before, fall_before);
   endtask
 
   task automatic wait_initial_credits(string what);
@@ -1494,6 +1641,11 @@ module xbar_tb;
     wait_drained(1000, "rst_n with full slices");
     read_counters();
     check_link_credits("rst_n with full slices");
+
+    // Pulses of one clk period, with every partner out of reset at edge 1
+    partner_spread = 1'b0;
+    short_reset_traffic();
+    short_reset_settings();
     finish_run();
   endtask
 
@@ -1736,6 +1888,125 @@ module xbar_tb;
     wait_drained(1000, "after scan");
     check_link_credits("after scan");
     finish_run();
+  endtask
+
+  // rst_n pulses of one clk period under full load
+  task automatic short_reset_traffic();
+    logic [PORTS-1:0] credit_seen;
+    logic [SLICES-1:0] valid_seen;
+    int phase_ps;
+    int width_ps;
+    set_l2_delay(1, 1);
+    traffic(100, '1);
+    credit_seen = '0;
+    valid_seen = '0;
+    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
+      cycles($urandom_range(400, 150));
+      short_reset_pulse($sformatf("short rst_n %0d", pulse), phase_ps, width_ps);
+      credit_seen |= fall_credit;
+      valid_seen |= fall_valid;
+      note({$sformatf("pulse %0d: %0d ps wide, %0d ps after a clk edge, %0d credits and %0d valids high at the fall, ",
+                      pulse, width_ps, phase_ps, $countones(fall_credit), $countones(fall_valid)),
+            $sformatf("edges 1 to 4 quiet, first credit at edge %0d", first_credit_edge)});
+    end
+
+    // Every link output must have been high at some fall for the pulses to mean anything
+    if (credit_seen != '1 || valid_seen != '1) begin
+      fail($sformatf("credits 0x%02h and valids 0x%01h were high at the falls, expected every one", credit_seen,
+                     valid_seen));
+    end
+    stop_traffic();
+    wait_drained(3000, "short rst_n");
+    read_counters();
+    check_link_credits("short rst_n");
+  endtask
+
+  // Settings word after rst_n pulses of one clk period
+  task automatic short_reset_settings();
+    int phase_ps;
+    int width_ps;
+    int delay_ps;
+    int words;
+    bit odd;
+    string parity;
+    int checked_before;
+    longint fall_before;
+    set_l2_delay(1, 1);
+    words = 1;
+
+    // Pulse with 0xFB held by the fabric and no traffic
+    set_port_enable(8'hFB);
+    words++;
+    for (int pulse = 0; pulse < SETTINGS_PULSES; pulse++) begin
+      wait_synced();
+      cycles($urandom_range(40, 0));
+      short_reset_pulse($sformatf("short rst_n %0d with 0xFB", pulse), phase_ps, width_ps);
+      words = 1;
+      note($sformatf("pulse %0d: %0d ps wide, %0d ps after a clk edge, first credit at edge %0d, pclk edge %0d", pulse,
+                     width_ps, phase_ps, first_credit_edge, first_credit_pclk_edge));
+      apb_read(ADDR_PORT_ENABLE);
+      cycles(100);
+      if (cluster_credits[2] != 0) fail("disabled port 2 returned credits after a short rst_n");
+    end
+    wait_synced();
+    note("0xFB kept through every pulse, no credit before the resent word");
+
+    // Pulse just after a write of 0xFB, with the toggle left at each value in turn
+    for (int round = 0; round < 2 * WRITE_ROUNDS; round++) begin
+      odd = (round % 2 == 0);
+      if (odd) begin
+        parity = "odd";
+      end else begin
+        parity = "even";
+      end
+
+      // Bring the count of words since rst_n to the wanted parity with 0xFF in force
+      set_port_enable(8'hFF);
+      words++;
+      if (words % 2 != int'(odd)) begin
+        set_port_enable(8'hFF);
+        words++;
+      end
+      note($sformatf("0xFF held after %0d settings words since rst_n", words));
+
+      // Write 0xFB and pulse rst_n before the next pclk edge
+      credit_forbidden[2] = 1'b1;
+      checked_before = quiet_edges_checked;
+      fall_before = fall_cycle;
+      fork
+        apb_write(ADDR_PORT_ENABLE, 32'h0000_00FB);
+        begin
+          do begin
+            @(posedge pclk);
+          end while (!(apb_psel && apb_penable && apb_pready));
+          delay_ps = $urandom_range(3800, 500);
+          #(real'(delay_ps) / 1000.0);
+          short_fabric_reset(phase_ps, width_ps);
+        end
+      join
+      wait_short_restart($sformatf("short rst_n after the write, %s words", parity), checked_before, fall_before);
+      words = 1;
+      note($sformatf("rst_n low %0d ps from %0d ps after the write's edge, first credit at edge %0d, pclk edge %0d",
+                     width_ps, delay_ps, first_credit_edge, first_credit_pclk_edge));
+
+      // Enable port 2 once the fabric holds 0xFB
+      wait_synced();
+      apb_read(ADDR_PORT_ENABLE);
+      cycles(100);
+      if (cluster_credits[2] != 0) fail("disabled port 2 returned credits after a short rst_n");
+      set_port_enable(8'hFF);
+      words++;
+      cycles(40);
+      if (cluster_credits[2] != CLUSTER_CREDITS) begin
+        fail($sformatf("cluster 2 holds %0d credits after enable, expected %0d", cluster_credits[2],
+                       CLUSTER_CREDITS));
+      end
+      note($sformatf("%s words: port 2 held its credits until enabled", parity));
+    end
+
+    // Run traffic on the restarted fabric
+    traffic(50, '1);
+    cycles(400);
   endtask
 
   initial begin
