@@ -17,20 +17,25 @@ include flow/signoff_scripts.mk
 all: top-early-route pictures
 
 # Rebuild every level to GDS and judge it
-# The partitions go first, since the top is built on their views and its levels check reads their runs.
-# The detailed routes are capped as in the run records: nine passes at the slice, which ends clean after six, four at
-# the ingress and five at the top. The timing ECO (flow/eco.mk) repairs each routed level before its final stage, the
-# ingress in two rounds.
+# The top's global route is built on the partitions' early views, from their trees, so that it runs beside their
+# routes; its detailed route, ECO and final stage then read their final views. The detailed routes are capped as in
+# the run records: nine passes at the slice, four at the ingress and five at the top. The timing ECO (flow/eco.mk)
+# repairs each routed level before its final stage, the ingress and the top in two rounds. Thread counts are those of
+# the recorded runs, since the router's results follow them.
 signoff:
-	$(MAKE) slice-route ROUTE_PASSES=8
-	$(MAKE) ingress-route ROUTE_PASSES=3
-	$(MAKE) slice-eco ingress-eco
-	$(MAKE) ingress-eco-again
-	$(MAKE) slice-final ingress-final
+	$(MAKE) slice-cts ingress-cts NUM_CORES=6
+	$(MAKE) slice-views ingress-views VIEW_STAGE=4_1_cts NUM_CORES=1
+	$(MAKE) top-grt NUM_CORES=3
+	$(MAKE) slice-route ROUTE_PASSES=8 NUM_CORES=6
+	$(MAKE) ingress-route ROUTE_PASSES=3 NUM_CORES=6
+	$(MAKE) slice-eco ingress-eco NUM_CORES=6
+	$(MAKE) ingress-eco-again NUM_CORES=6
+	$(MAKE) slice-final-only ingress-final-only NUM_CORES=6
 	$(MAKE) slice-views ingress-views
-	$(MAKE) top-route ROUTE_PASSES=4
-	$(MAKE) top-eco
-	$(MAKE) top-final
+	$(MAKE) top-route-only ROUTE_PASSES=4 NUM_CORES=6
+	$(MAKE) top-eco NUM_CORES=8
+	$(MAKE) top-eco-again NUM_CORES=8
+	$(MAKE) top-final-only NUM_CORES=8
 	$(SIGNOFF) signoff/xbar_slice.toml
 	$(SIGNOFF) signoff/xbar_ingress.toml
 	$(SIGNOFF) signoff/xbar_top.toml

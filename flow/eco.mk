@@ -23,16 +23,20 @@ ingress_ECO_HOLD = 0
 slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 
 # Clock buffers to move toward their registers and size up, and the size they take
-# None is named for the present layout. The four that the layout at 443d61a needed are in flow/archive.
+# At the ingress these five drive the 51 entry clock pins over the 60 ps clock slew limit at TT (sign-off run
+# ingress_whole13), all through their routed wires. The names are those of this placement's tree: the four that the
+# layout at 443d61a needed are in flow/archive.
+ingress_ECO_CLOCK_BUFFERS = clock_gate_buffer9926 clock_gate_buffer9935 clock_gate_buffer9963 clock_gate_buffer9983 \
+  clock_gate_buffer10016
 ECO_CLOCK_BUFFER_MASTER ?= BUFx16f_ASAP7_75t_L
 
-# Clock buffers to delay, each with the delay cell that goes in front of it
-# The east port's arrival registers, on their own free-running leaf, missed setup by 51.0 ps at SS from the cluster
-# flits through the address hash (ingress_whole11). One HB1xp67 there measured +32 ps on those paths and -40 ps on the
-# paths that they launch, whose worst (bcast_wake[2], through RVT AND gates) kept 7.8 ps, and cost no hold at FF on
-# the leaf's registers (STA on ingress_whole11's layout and parasitics, runs/partition_eco.rst). The leaf is found
-# from its register, since the tree's names change with the placement.
-ingress_ECO_CLOCK_DELAY = register:g_port[7].u_port.arrival[0] HB1xp67_ASAP7_75t_R
+# Clock buffers to delay, each with the delay cell that goes in front of it, as a buffer name or register:NAME for the
+# buffer that clocks that register
+# None is set. On the layout at 443d61a, whose east port's arrival registers came about 55 ps before the budgets'
+# mean, an HB1xp67 in front of their leaf took the ingress from -51.0 to -36.5 ps (flow/archive). In this placement
+# the same leaf also clocks port 6's arrival registers and already comes about 55 ps after the entry registers that
+# they feed: with the delay cell the worst path ran from port 7's arrival register into port 0's entry valid at
+# -100.0 ps, 37 ps of it in the delay cell (ingress_whole13).
 
 # Longest clock wire, in um, that the ECO leaves without a buffer (repair_clock_nets); empty leaves the clock nets alone
 # At the top the reset synchronizers, accept registers, settings registers and station valids stand beside their pins,
