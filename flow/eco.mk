@@ -99,6 +99,7 @@ endef
 $(eval $(call ECO,slice))
 $(eval $(call ECO,ingress))
 $(eval $(call ECO,top))
+$(eval $(call ECO_AGAIN,slice))
 $(eval $(call ECO_AGAIN,ingress))
 $(eval $(call ECO_AGAIN,top))
 

@@ -541,8 +541,36 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 0
      - 192
      - 6,874 (cells)
+   * - ``xbar_slice``
+     - `short reset`_, rebuild on the mended RTL, first ECO (slice_whole13)
+     - GDS, whole sign-off
+     - -385.5
+     - -2,141
+     - -11.0 (SS, 1 endpoint)
+     - -
+     - 169
+     - 3,182
+   * - ``xbar_ingress``
+     - `short reset`_, rebuild on the mended RTL, first ECO with the delay cell (ingress_whole13)
+     - GDS, whole sign-off
+     - -100.0
+     - -7,412
+     - -41.1 (FF, 248 endpoints)
+     - -
+     - 0
+     - 7,093
+   * - ``xbar_top``
+     - `short reset`_, top route run 23 on the partitions' early views
+     - detailed route, no ECO
+     - -125.5 (global route)
+     - -4,914
+     - -
+     - 0
+     - 118
+     - -
 
 
+.. _short reset: short_reset.rst
 .. _slice placement: slice_placement.rst
 .. _ingress placement: ingress_placement.rst
 .. _top early route: top_early_route.rst

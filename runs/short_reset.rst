@@ -1,0 +1,114 @@
+==========================================
+Short rst_n and the rebuild of every level
+==========================================
+
+Two faults appeared with ``rst_n`` held low for one ``clk`` period, the shortest time that the interface allows. Both
+were mended in the RTL, and every level was then built again from synthesis, routed, repaired and signed off whole.
+
+Faults
+======
+
+The fabric reset reaches the link output registers at the third edge after ``rst_n`` falls: ``u_rst_sync_clk``
+asserts at once, then the instance's reset register in the top, the partition's entry register, and the synchronous
+reset of ``in_credit`` in ``ingress_port`` and of the drain register in ``slice_drain``. A pulse of one period left
+``in<p>_credit`` and ``out<s>_valid`` at their values from before the reset at edges 1 and 2 after the rise. A cluster
+that leaves reset at edge 1 then counts a credit too many.
+
+The APB half of the settings and snapshot handshakes is reset on a ``pclk`` edge, up to 10 ns after the fall, while
+the fabric half was released about three ``clk`` edges after the rise. The fabric half then took the stale request
+and loaded the older settings word, so that the ingress returned its initial credits before the APB side had seen
+the reset, and a port disabled by a write just before the pulse returned them too.
+
+Mend
+====
+
+- The top ANDs each ingress ``in_credit`` with ``fabric_rst_n``, the output of the reset synchronizer, and asserts
+  each slice's ``rst_n`` with it as well (``slice_rst_n & fabric_rst_n``). The slice ANDs ``out_valid`` with its
+  ``rst_n``. ``out_valid`` and ``in<p>_credit`` are then 0 from the fall of ``rst_n``. The ingress is unchanged.
+- The gates' release is false by function: the register behind each gate is 0 in the cycle in which its reset input
+  rises. Assertions in ``xbar_top`` and ``slice_drain`` check this in every bench run, and the constraints cut those
+  paths (slice: ``rst_n`` to ``out_valid``; top: through ``u_slice*/rst_n`` and ``u_slice*/out_valid``). The top's
+  ``in<p>_credit`` gates stay timed.
+- ``u_apb_seen_sync``, a reset synchronizer in ``clk`` on ``fabric_rst_pclk_n``, holds the fabric half of both
+  handshakes (``link_rst_clk_n``) until the APB half has been reset. The top's sign-off configuration gained a reset
+  crossing entry for it, and the entry of the raw resets now names the eight synchronizer stages that it covers
+  (``signoff --only crossings`` on the placed top: 6 of 6 items pass).
+
+Tests
+=====
+
+The top bench's ``fabric_reset`` test ends with 16 pulses of 909 to 959 ps at random phases under full uniform load,
+with every output checked at edges 1 to 4 after the rise, then 12 pulses with 0xFB in force, and a pulse 0.5 to
+3.8 ns after the ``pclk`` edge that completes a write of 0xFB, three times at each parity of the settings toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - RTL before the mend (443d61a)
+     - RTL after the mend
+   * - ``fabric_reset``, seed 1
+     - ``in0_credit, in6_credit, in7_credit, out0_valid, out1_valid, out2_valid, out3_valid sampled 1 at edge 1
+       after rst_n rose``
+     - ``BENCH PASS``
+   * - 0xFB pulses alone, seeds 1 to 40
+     - an early credit in 7 of 12 pulses (seed 1), a failure in every seed
+     - pass in every seed
+   * - write then pulse, odd toggle count
+     - ``in2_credit while port 2 is disabled`` at edge 9
+     - pass
+   * - write then pulse, even toggle count
+     - pass (this case does not show the fault)
+     - pass
+
+The design check allows 12 bench runs, so the new steps run inside ``fabric_reset`` rather than as tests of their own.
+The slice bench now expects ``out_valid`` to be 0 while ``rst_n`` is low. ``signoff --only lock,design,bench,coverage``
+passes at the top (bench 16 of 16, coverage 3 of 3) and at the slice, and ``make reset-xcheck`` passes with its
+negative target failing as expected.
+
+Rebuild
+=======
+
+The build area was empty, so every level was built again from synthesis with the committed flow. The partitions now
+place on the budgets split on top route run 21, which the layouts at 443d61a only met through their ECOs, so their
+trees differ and the ingress ECO's named buffers no longer existed (kept in ``flow/archive/eco_443d61a.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Run
+     - Result
+   * - ``xbar_ingress``
+     - ``make ingress-route ROUTE_PASSES=3`` (six threads), then the ECO with the delay cell found from its register
+       (``register:g_port[7].u_port.arrival[0]``) and a second round; signed off whole as ingress_whole13
+     - setup -100.0 ps at func SS (147 endpoints; port 7's arrival register into port 0's entry valid, 37 ps of it in
+       the delay cell), ``bcast_wake[2]`` -87.5 ps, hold -41.1 ps at FF on cluster inputs, 51 clock pins over 60 ps
+       at TT; routing clean (0 markers), LVS, drc, IR, mutants, gatesim pass
+   * - ``xbar_ingress``
+     - the same route, ECO without the delay cell and with the five clock gate buffers of those 51 pins sized up
+       and moved, two rounds, final stage and views
+     - by the ECO's own two-corner extraction setup -107.2 ps, hold -37.2 ps, 1 router violation; not signed off
+   * - ``xbar_slice``
+     - ``make slice-route ROUTE_PASSES=8`` (six threads; the global route ran again after the antenna repair left no
+       routes), clean after nine passes; ECO as before; signed off whole as slice_whole13
+     - routed before the ECO: setup -442.0 ps, 340 slew pins. After it: setup -385.5 ps at func SS from
+       ``land_flit[195]`` through a hold buffer (HB4xp67) driving 32 fF, 19 LVS shorts, 169 router violations and
+       13 drc markers in one corner at x = 24 to 29 um, y = 146 to 150 um, beside the west data pins; bench,
+       coverage, mutants, clocks, IR pass
+   * - ``xbar_top``
+     - top route run 23: synthesis to global route on the partitions' early views (three threads), detailed route
+       with ``ROUTE_PASSES=4`` (six threads) on the first ECO round of each partition
+     - global route with no overflow, setup -125.5 ps on the early views; 26,560, 5,638, 524 and 118 router
+       violations after the four passes; no ECO, no final stage, not signed off
+
+A second ECO round on the slice (``make slice-eco-again``) was stopped before its route ended, and the top's ECO
+was not started, when the working session ran out. None of the new layouts is signed off, and the figures in
+``runs/signoff.csv`` are still those of the layouts at 443d61a.
+
+Not run on the new layouts: flat timing, the top's whole sign-off, ``make top-ingress-margins`` (so
+``top_ECO_CHAIN`` is still the edit measured on the layout at 443d61a), and the top's checks of its own. On the
+slice's first ECO round, ``FLUSH_STAGE=6_final make scan-flush-slice`` passed (9 chains, 314 flops at most) and
+``make idle-power-slice`` gave 5.58% (0.491 mW idle against 8.79 mW).

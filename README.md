@@ -9,7 +9,15 @@ stations and an APB register block on its own 100 MHz clock.
 
 ![Top floorplan: the ingress strip, the station band and the four slices](runs/img/xbar_top_floorplan.png)
 
-The design is **not signed off**. Every level has the full RTL, the testbench, constraints by mode and a designed
+The design is **not signed off**. The RTL was mended for `rst_n` pulses of one `clk` period (the link outputs are
+forced to 0 from the fall of `rst_n`, and the fabric half of the settings handshake waits for the APB side to see the
+reset), and every level was then built again from synthesis. None of the new layouts is signed off yet: the slice's
+(slice_whole13) misses setup by 385.5 ps at a landing input with 19 LVS shorts in one congested corner, the ingress's
+first ECO (ingress_whole13) misses setup by 100.0 ps, and the top (route run 23) is routed with 118 router violations
+but not repaired ([short rst_n and the rebuild](runs/short_reset.rst)). The rest of this section and the Targets
+table describe the layouts at commit 443d61a, which the present flow no longer builds.
+
+Every level has the full RTL, the testbench, constraints by mode and a designed
 floorplan, and every level has been routed, streamed and run whole through `signoff`. The partitions were budgeted
 from flat timing of the routed top (specification, section Port budgets of the partitions), with three groups split
 again on top route run 21, and each partition was then repaired to those budgets by a timing ECO on its routed
@@ -54,8 +62,9 @@ Figures from estimated wires are estimates. The SRAMs have a typical-only model,
 
 ## RTL freeze
 
-The commit proposed as the RTL freeze is `065405c` (the last RTL change: the broadcast station takes a reset copy for
-each lane's clock gates and each slice's valids, with the same cycle behaviour, which the top bench confirms).
+The last RTL change is `35431ca` (short `rst_n`: the link outputs' reset gates and the handshake's wait for the APB
+side), which the top bench's `fabric_reset` test covers. The outline figures below were taken at `065405c`, the
+freeze proposed before it, whose synthesized sizes the mend changes by a few gates.
 The outlines that the utilization targets give at that RTL, from `scripts/utilization.tcl` on the synthesized
 netlists with the scan swap and taps:
 
@@ -120,6 +129,14 @@ measurement, not a check.
 - [Runs](runs/README.rst)
 
 ## Open
+
+- The rebuild on the mended RTL is not closed ([short rst_n and the rebuild](runs/short_reset.rst)). The slice's new
+  placement routes a landing flit through a hold buffer into a congested corner beside its west data pins (setup
+  -385.5 ps, 19 LVS shorts, 169 router violations after its ECO); a second slice ECO round was stopped unfinished. The
+  ingress without the delay cell and with five clock buffers sized up reads -107.2 ps by the ECO's own extraction and
+  is not signed off. The top is routed (118 router violations) but has no ECO, final stage or sign-off, and its
+  ingress clock chain edit (`top_ECO_CHAIN`) was measured on the old ingress. The rows in `signoff/pending` and
+  `runs/signoff.csv` describe the layouts at 443d61a. `make signoff` runs the stages in the order of this rebuild.
 
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
