@@ -22,6 +22,15 @@ ECO_HOLD ?= 1
 ingress_ECO_HOLD = 0
 slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 
+# How far, in um, a net's global route guides may reach beyond its pins' box before the ECO guides it over that box
+# and routes it again (summed over width and height), and the margin round the box; empty keeps every guide
+# The slice's band of landing registers below the north edge is full to the global router, whose incremental route
+# led the first ECO's new nets up to 30 um round it (flow/common/eco.tcl).
+slice_ECO_DETOUR_UM = 10
+ECO_DETOUR_MARGIN_UM ?= 2
+# 1 routes again the nets that the source route left in its violations, which the slice does with its detours
+ECO_REROUTE_MARKED ?=
+
 # Clock buffers to move toward their registers and size up, and the size they take
 # At the ingress these five drive the 51 entry clock pins over the 60 ps clock slew limit at TT (sign-off run
 # ingress_whole13), all through their routed wires. The names are those of this placement's tree: the four that the
@@ -51,13 +60,15 @@ top_ECO_CLOCK_WIRE_SKIP = partition_clock_root_clk u_*_clock_*
 # Inputs whose hold budget is zero in the scan shift mode but not in the functional constraints
 ingress_ECO_HOLD_ZERO_INPUTS = port_enable[*] settings_valid rst_n slice_credit[*]
 
-# The top's ingress clock pin, earlier by three LVT delay buffers taken out of its chain and three more made RVT
-# Against top route run 21 with the ingress's fifth ECO, the cluster inputs kept 50.1 ps of setup at SS and missed
-# hold at FF by 36.2 ps, while a delay buffer moves the pin about 24.7 ps at SS and 15.5 ps at FF (an RVT one 31.3
-# and 17.8 ps, from the Liberty tables): this takes about 54 ps at SS and 39 ps at FF off the pin, for about -4 ps of
-# setup and +3 ps of hold there (make top-ingress-margins). The broadcast's hold into the stations then needs the
-# top's hold repair.
-top_ECO_CHAIN = u_ingress_clock_delay* 3 3 BUFx12_ASAP7_75t_R
+# The top's ingress clock pin, earlier by one LVT delay buffer taken out of its chain of two and the other made RVT
+# On top route run 23, before its ECO and with the partitions' first ECO views (make top-ingress-margins on the
+# router's database), the paths that the ingress launches kept 6.5 ps of setup at SS into the stations and -17.2 ps
+# through the in<p>_credit gates to the ports, and the cluster flits it captures 27.8 ps; at FF the broadcast
+# missed hold by 24.5 ps and the cluster flits by 52.2 ps. A delay buffer moves the pin about 24.7 ps at SS and
+# 15.5 ps at FF, and an RVT one adds back 6.6 and 2.4 ps (Liberty tables), so this takes about 18 ps at SS and 13 ps
+# at FF off the pin: about +1 ps at the credit gates, +10 ps at the flits, and hold left to the top's repair on both
+# sides. The edit measured on the layout at 443d61a took three buffers out and made three RVT.
+top_ECO_CHAIN = u_ingress_clock_delay* 1 1 BUFx12_ASAP7_75t_R
 
 # Repair the routed level and hand the result to the final stage as 5_route.odb
 # The router's own database (5_3_fillcell.odb) stays, so that every run of the ECO starts from it.
@@ -72,6 +83,8 @@ $(1)-eco:
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_CHAIN="$$($(1)_ECO_CHAIN)" \
 	  ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" ECO_CLOCK_DELAY="$$($(1)_ECO_CLOCK_DELAY)" \
 	  ECO_CLOCK_WIRE_LENGTH="$$($(1)_ECO_CLOCK_WIRE_LENGTH)" ECO_CLOCK_WIRE_SKIP="$$($(1)_ECO_CLOCK_WIRE_SKIP)" \
+	  ECO_DETOUR_UM="$$($(1)_ECO_DETOUR_UM)" ECO_DETOUR_MARGIN_UM=$(ECO_DETOUR_MARGIN_UM) \
+	  ECO_REROUTE_MARKED="$$(or $$($(1)_ECO_REROUTE_MARKED),$(ECO_REROUTE_MARKED))" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef
@@ -92,6 +105,8 @@ $(1)-eco-again:
 	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_HOLD=$$(or $$($(1)_ECO_HOLD),$(ECO_HOLD)) \
 	  ECO_HOLD_ZERO_INPUTS="$$($(1)_ECO_HOLD_ZERO_INPUTS)" ECO_HOLD_SKIP_INPUTS="$$($(1)_ECO_HOLD_SKIP_INPUTS)" \
+	  ECO_DETOUR_UM="$$($(1)_ECO_DETOUR_UM)" ECO_DETOUR_MARGIN_UM=$(ECO_DETOUR_MARGIN_UM) \
+	  ECO_REROUTE_MARKED="$$(or $$($(1)_ECO_REROUTE_MARKED),$(ECO_REROUTE_MARKED))" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_again run
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 endef

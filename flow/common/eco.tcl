@@ -518,6 +518,105 @@ if { [llength $unguided] > 0 } {
   utl::error FLW 936 "eco: [llength $unguided] changed nets have no guides after the global route"
 }
 
+# Guide the nets that the global router led round a detour over their pins' box, on every layer up to the top
+# routing layer, and route them again, with the nets that the source route left in its violations
+# In a congested band the incremental route sends a net far round it. After the slice's first ECO (slice_whole13) 46
+# nets whose pins lay 10 to 28 um apart had 20 to 33 fF of wire, all in the band of landing registers below the
+# north edge; one was a hold buffer's output on the worst setup path (-385.5 ps, 31.8 fF over 17 um), whose guides
+# ran 30 um west of both its pins. ECO_DETOUR_UM is how far the guides' box may reach beyond the pins' box, summed
+# over its width and height; empty leaves the guides as the global router made them. A net that the repair left as
+# it was is routed again only if its routed wire holds more than 0.25 fF per um of its pins' box plus 8 fF (a
+# direct wire holds about 0.2 fF per um), since the detailed router often routes straight despite a guide's detour.
+# ECO_REROUTE_MARKED = 1 alone routes the nets in the source route's violations again, on their own guides.
+if { [env_var_exists_and_non_empty ECO_DETOUR_UM] || [env_var_equals ECO_REROUTE_MARKED 1] } {
+  set detour_on [env_var_exists_and_non_empty ECO_DETOUR_UM]
+  set touched_set [dict create]
+  foreach name $touched {
+    dict set touched_set $name 1
+  }
+  set scene [sta::cmd_scene]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set guide_layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if { $level >= 1 && $level <= $top_level } {
+      lappend guide_layers $layer
+    }
+  }
+  set die [$block getDieArea]
+  set margin [expr {round($::env(ECO_DETOUR_MARGIN_UM) * $dbu)}]
+  set allowed [expr {$detour_on ? round($::env(ECO_DETOUR_UM) * $dbu) : 0}]
+
+  # The nets in the source route's violations
+  set marked [dict create]
+  set stream [open $::env(REPORTS_DIR)/$source_drc]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    dict set marked $name 1
+  }
+  close $stream
+
+  set detoured {}
+  set rerouted {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getTermCount] < 2 } {
+      continue
+    }
+    set guides [$net getGuides]
+    if { [llength $guides] == 0 } {
+      continue
+    }
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      lappend pin_boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        lappend pin_boxes [$pin getBBox]
+      }
+    }
+    set px0 [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box xMin}]]
+    set py0 [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box yMin}]]
+    set px1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box xMax}]]
+    set py1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box yMax}]]
+    set gx0 [tcl::mathfunc::min {*}[lmap guide $guides {[$guide getBox] xMin}]]
+    set gy0 [tcl::mathfunc::min {*}[lmap guide $guides {[$guide getBox] yMin}]]
+    set gx1 [tcl::mathfunc::max {*}[lmap guide $guides {[$guide getBox] xMax}]]
+    set gy1 [tcl::mathfunc::max {*}[lmap guide $guides {[$guide getBox] yMax}]]
+    set reach [expr {($gx1 - $gx0 + $gy1 - $gy0) - ($px1 - $px0 + $py1 - $py0)}]
+    set name [$net getName]
+    set long_wire 1
+    if { $detour_on && ![dict exists $touched_set $name] } {
+      set sta_net [sta::find_net $name]
+      set hpwl [expr {($px1 - $px0 + $py1 - $py0) / double($dbu)}]
+      set long_wire [expr {$sta_net ne "NULL" && [$sta_net capacitance $scene max] * 1e15 > 0.25 * $hpwl + 8}]
+    }
+    if { $detour_on && $reach > $allowed && $long_wire } {
+      $net clearGuides
+      set box [odb::Rect]
+      $box init [expr {max([$die xMin], $px0 - $margin)}] [expr {max([$die yMin], $py0 - $margin)}] \
+        [expr {min([$die xMax], $px1 + $margin)}] [expr {min([$die yMax], $py1 + $margin)}]
+      foreach layer $guide_layers {
+        odb::dbGuide_create $net $layer $layer $box 0
+      }
+      lappend detoured $name
+    } elseif { ![dict exists $marked $name] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+    if { $name ni $touched } {
+      lappend touched $name
+    }
+  }
+  puts "eco: [llength $detoured] nets guided over their pins' box instead of a detour: [lrange $detoured 0 19]"
+  puts "eco: [llength $rerouted] nets routed again, with [dict size $marked] in the source route's violations"
+  progress "detours guided"
+}
+
 # Take the non-default rules off the routed nets
 # The ingress ECO's router crashed in writing its wires back (signal 11 in dbWireEncoder::newPath) after its passes
 # had cleared every violation, on a database whose clock trunk carries the level's own rule. With the rule taken off,
