@@ -21,6 +21,11 @@ ECO_HOLD ?= 1
 # into its SRAMs' write words, with those inputs' hold left to the budget split (ECO_HOLD_SKIP_INPUTS).
 ingress_ECO_HOLD = 0
 slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
+# At the top the cluster flits and valids run from their ports to the ingress's pins over plain wires, with no room
+# for a buffer, so a hold miss there lies inside the ingress. On top route run 23 the first round's hold repair spent
+# its 400 iterations on in2_flit[53] (-98.1 ps by its two-corner estimate) without a buffer, and left the broadcast's
+# misses into the stations unrepaired.
+top_ECO_HOLD_SKIP_INPUTS = in*_flit* in*_valid
 
 # How far, in um, a net's global route guides may reach beyond its pins' box before the ECO guides it over that box
 # and routes it again (summed over width and height), and the margin round the box; empty keeps every guide

@@ -105,10 +105,79 @@ trees differ and the ingress ECO's named buffers no longer existed (kept in ``fl
        violations after the four passes; no ECO, no final stage, not signed off
 
 A second ECO round on the slice (``make slice-eco-again``) was stopped before its route ended, and the top's ECO
-was not started, when the working session ran out. None of the new layouts is signed off, and the figures in
-``runs/signoff.csv`` are still those of the layouts at 443d61a.
+was not started, when the first working session on the rebuild ran out. On the slice's first ECO round,
+``FLUSH_STAGE=6_final make scan-flush-slice`` passed (9 chains, 314 flops at most) and ``make idle-power-slice`` gave
+5.58% (0.491 mW idle against 8.79 mW).
 
-Not run on the new layouts: flat timing, the top's whole sign-off, ``make top-ingress-margins`` (so
-``top_ECO_CHAIN`` is still the edit measured on the layout at 443d61a), and the top's checks of its own. On the
-slice's first ECO round, ``FLUSH_STAGE=6_final make scan-flush-slice`` passed (9 chains, 314 flops at most) and
-``make idle-power-slice`` gave 5.58% (0.491 mW idle against 8.79 mW).
+Repair of the rebuilt layouts
+=============================
+
+Slice
+-----
+
+The worst path of slice_whole13 ran from ``land_flit[195]`` through the hold buffer ``hold9510`` into
+``input1079``, 17 um apart, over a wire of 31.8 fF. Its global route guides ran 30 um west of both pins. The band of
+landing registers, input buffers and hold buffers below the north edge is full to the global router, whose
+incremental route in the ECO leads a changed net far round it (in the third round's layout the band from y = 145 um
+to the edge holds 72 to 76% cell area in every 10 um column from x = 20 to 100 um). In the first round's extraction
+46 nets whose pins lay 10 to 28 um apart held 20 to 33 fF.
+
+The ECO now takes the guides off each net whose guides reach more than ``ECO_DETOUR_UM`` (10 um at the slice) beyond
+its pins' box and whose routed wire holds more than 0.25 fF per um of that box plus 8 fF, gives it one guide over
+the box, 2 um wider on each side, on every layer up to M6, and routes it again together with the nets in the last
+route's violations (``ECO_REROUTE_MARKED``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Round
+     - Run
+     - Result
+   * - 2
+     - ``make slice-eco-again ECO_ROUTE_PASSES=8`` (six threads) on the first round: 183 nets guided over their box,
+       272 routed again, 1,205 changed by the repair
+     - by the ECO's own extraction setup -12.2 ps and hold -17.2 ps at the slow corner (-400.6 ps and -1.1 ps before
+       it); 589 router violations after nine passes (169 before)
+   * - 3
+     - ``make slice-eco-again slice_ECO_DETOUR_UM= ECO_REROUTE_MARKED=1 ECO_HOLD=0 ECO_SETUP_ITERATIONS=0
+       ECO_ROUTE_PASSES=16`` (six threads): the nets in round 2's violations routed again, 817 changed by the repair,
+       which still resized cells on paths within its 30 ps margin; final stage and views; signed off whole as
+       slice_whole14
+     - setup passes at every corner and mode (+7.4 ps at SS); hold -17.6 ps at SS, -17.8 ps at TT and FF at the
+       landing flits against their 30 ps budget minimum (4, 13 and 36 endpoints); electrical passes (0 slew pins,
+       against 25); 169 router violations (164 at x = 90 to 100 um, y = 150 to 155 um, beside the east data pins)
+       and 169 markers by sign-off's checker (165 there); 25 LVS shorts and 31 drc markers there; port register skew
+       45.50 ps against 45.45 ps at SS (one landing register); bench, coverage, mutants, gatesim, IR, rtl, equiv
+       pass
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Round
+     - Run
+     - Result
+   * - 2 (no delay cell)
+     - the first and second rounds without the delay cell, with the five clock gate buffers of the 51 entry clock pins
+       sized up and moved, final stage and views; signed off whole as ingress_whole14
+     - setup -107.2 ps at func SS (149 endpoints, -5.96 ns in all; port 0's arrival register through 11 gates and
+       5 buffers into its own entry valids, both on one clock leaf) and -1.5 ps at ``bcast_wake[1]``; hold -42.3,
+       -42.5 and -43.3 ps at SS, TT and FF on the cluster flits (178, 188 and 254 endpoints); clocks pass (the 51
+       pins are within 60 ps); 1 router marker and 1 LVS short (M2, ``_25262_`` and ``_25263_``); electrical,
+       drc, IR, bench, coverage, mutants, gatesim pass
+   * - 3 (hold)
+     - ``make ingress-eco-again ingress_ECO_HOLD=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_MARKED=1 ECO_ROUTE_PASSES=8``
+       (six threads): hold repaired inside the ingress, cluster inputs included (113 buffers, 921 nets routed
+       again), final stage and views; signed off whole as ingress_whole15
+     - setup -112.0 ps at func SS (166 endpoints, -8.43 ns in all, the same path); hold -2.7 ps at FF on the
+       cluster flits (62 endpoints) and -0.9 ps at FF in shift (``port_enable[4]`` into port 4's credit register);
+       0 router markers, LVS passes; routing failed only because the pending row of the marker of round 2 found
+       nothing (the row is gone); electrical, clocks, drc, IR, bench, coverage, mutants, gatesim pass
+
+The ECO's own two-corner extraction after round 3 read setup -112.0 ps and hold +3.5 ps at the fast corner. A hold
+repair of every cluster input bit had left the strip unroutable (ECO 4 of the layout at 443d61a); 113 buffers on the
+failing inputs alone routed clean in eight passes.

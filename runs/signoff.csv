@@ -5,36 +5,36 @@ xbar_ingress,bench_cycles,14101
 xbar_ingress,bench_flits_per_cycle,3.97
 xbar_ingress,bench_idle_end_ns,2852.54
 xbar_ingress,bench_idle_start_ns,125.542
-xbar_ingress,cell_area_um2,6909.67
+xbar_ingress,cell_area_um2,7104.51
 xbar_ingress,core_area_um2,10545.4
 xbar_ingress,die_area_um2,11734.2
 xbar_ingress,excepted_endpoints,0
 xbar_ingress,exceptions,2
-xbar_ingress,hold_slack_ns,-0.017223
+xbar_ingress,hold_slack_ns,-0.002748
 xbar_ingress,period_ns,0.909
-xbar_ingress,power_mw,17.044
-xbar_ingress,setup_slack_ns,-0.036516
+xbar_ingress,power_mw,17.4752
+xbar_ingress,setup_slack_ns,-0.111985
 xbar_ingress,synth_cells,32895
 xbar_ingress,timed_endpoints,52166
-xbar_ingress,wire_length_um,228227
+xbar_ingress,wire_length_um,231380
 xbar_slice,bench_accept_to_port_cycles,6
 xbar_slice,bench_credit_return_cycles,5
 xbar_slice,bench_cycles,14101
 xbar_slice,bench_flits_per_cycle,3.97
 xbar_slice,bench_idle_end_ns,2852.54
 xbar_slice,bench_idle_start_ns,125.542
-xbar_slice,cell_area_um2,3016.34
+xbar_slice,cell_area_um2,3203.24
 xbar_slice,core_area_um2,16748.7
 xbar_slice,die_area_um2,17320.3
-xbar_slice,excepted_endpoints,0
-xbar_slice,exceptions,2
-xbar_slice,hold_slack_ns,-0.024613
+xbar_slice,excepted_endpoints,2
+xbar_slice,exceptions,3
+xbar_slice,hold_slack_ns,-0.017835
 xbar_slice,period_ns,0.909
-xbar_slice,power_mw,48.6272
-xbar_slice,setup_slack_ns,-0.038482
-xbar_slice,synth_cells,12806
+xbar_slice,power_mw,49.4202
+xbar_slice,setup_slack_ns,0.007449
+xbar_slice,synth_cells,13776
 xbar_slice,timed_endpoints,14440
-xbar_slice,wire_length_um,342858
+xbar_slice,wire_length_um,358503
 xbar_top,bench_accept_to_port_cycles,6
 xbar_top,bench_credit_return_cycles,5
 xbar_top,bench_cycles,14101

@@ -114,9 +114,10 @@ it failing on a bad input:
 `make top-early-route` gives the top's early global route with the partitions as blocks. `make model` runs the
 Murphi models outside CI. `make slice-eco`, `ingress-eco` and `top-eco` repair a routed level to its committed
 constraints (`flow/common/eco.tcl`, settings per level in `flow/eco.mk`: delay cells in front of named clock
-buffers, buffers on long clock wires, the ingress's clock chain edit), `make ingress-eco-again` and `top-eco-again` run
-a second round on the first round's routed database, and `make slice-final-only` (and so on) then runs the final
-stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
+buffers, buffers on long clock wires, the ingress's clock chain edit, inputs left out of the hold repair, and at the
+slice a guide over the pins' box for each net that the global router leads round a detour), `make slice-eco-again`,
+`ingress-eco-again` and `top-eco-again` run another round on the last round's routed database, and
+`make slice-final-only` (and so on) then runs the final stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
 at the top, one corner a session, which sets the edit of the ingress's clock chain (`top_ECO_CHAIN`); it is a
 measurement, not a check.
 
