@@ -40,20 +40,20 @@ router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top 
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole24, slice_whole12 and ingress_whole12, [bench and mutants](runs/bench_mutants.rst) |
-| Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes |
-| Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes |
-| Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run` |
-| Insertion delay, whole hierarchy | at most 595 ps | 727.7 ps at SS, flat on the levels of top route run 22 after its two ECO rounds with the partitions' last ECOs (a miss; 680.5 ps on run 21 after its second ECO, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat24), `make slice-views ingress-views` |
-| Skew, whole hierarchy | at most 100 ps | 210.2 ps at SS and 127.2 ps at FF on the same levels (a miss; 169.3 ps on run 21 after its second ECO); the latest pins are slice 0's SRAMs and registers, whose clock chain the ECO's long-wire step buffered too (four buffers, mean 664.8 ps against 567.7 to 616.5 ps at the other slices), and top registers beside their pins (deliver[0] at 727.7 ps) | `make flat-timing FLAT_STAGE=final` |
-| Flat timing, every mode and corner | no negative slack | top route run 22 after its two ECO rounds: func setup -39.1 ps (SS, at scan_out[1]; -36.5 ps inside the ingress), passes at FF; hold -28.1 ps (SS) and -20.7 ps (FF) in func, -32.5 and -21.6 ps in shift; shift setup passes (misses; run 21 after its second ECO: setup -52.8 ps, hold -28.0 ps) | `make flat-timing FLAT_STAGE=final` (build/flat24), [top route](runs/top_route.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20 (RTL before the short-reset mend); slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole24, slice_whole14 and ingress_whole15, [bench and mutants](runs/bench_mutants.rst) |
+| Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes; layout at 443d61a |
+| Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes; layout at 443d61a |
+| Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run`; layout at 443d61a |
+| Insertion delay, whole hierarchy | at most 595 ps | 727.7 ps at SS, flat on the levels of top route run 22 after its two ECO rounds with the partitions' last ECOs (a miss; 680.5 ps on run 21 after its second ECO, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat24), `make slice-views ingress-views`; layout at 443d61a |
+| Skew, whole hierarchy | at most 100 ps | 210.2 ps at SS and 127.2 ps at FF on the same levels (a miss; 169.3 ps on run 21 after its second ECO); the latest pins are slice 0's SRAMs and registers, whose clock chain the ECO's long-wire step buffered too (four buffers, mean 664.8 ps against 567.7 to 616.5 ps at the other slices), and top registers beside their pins (deliver[0] at 727.7 ps) | `make flat-timing FLAT_STAGE=final`; layout at 443d61a |
+| Flat timing, every mode and corner | no negative slack | top route run 22 after its two ECO rounds: func setup -39.1 ps (SS, at scan_out[1]; -36.5 ps inside the ingress), passes at FF; hold -28.1 ps (SS) and -20.7 ps (FF) in func, -32.5 and -21.6 ps in shift; shift setup passes (misses; run 21 after its second ECO: setup -52.8 ps, hold -28.0 ps) | `make flat-timing FLAT_STAGE=final` (build/flat24), [top route](runs/top_route.rst); layout at 443d61a |
 | Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 22 after its two ECO rounds: setup -52.6 ps at the scan_out[1] port alone and hold -6.8 ps (FF) at slice 0's out_credit (top_whole24) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
 | Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 22 after its two ECO rounds: 192 markers by the checker, 9 shorts in its LVS trace, 1,175 drc markers in 260 of 1,296 windows, all but 2 on the router's M8 wires in the band (misses) | whole `signoff run` (top_whole24), [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
-| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
-| Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top |
-| Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed after the timing ECO: slice 57.6%, ingress 65.7% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final` |
-| SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share` |
+| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress`; layout at 443d61a |
+| Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top; layout at 443d61a |
+| Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed after the timing ECO: slice 57.6%, ingress 65.7% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final`; layout at 443d61a |
+| SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share`; layout at 443d61a |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 22 after its two ECO rounds: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole runs top_whole24, slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
