@@ -20,8 +20,8 @@ all: top-early-route pictures
 # The top's global route is built on the partitions' early views, from their trees, so that it runs beside their
 # routes; its detailed route, ECO and final stage then read their final views. The detailed routes are capped as in
 # the run records: nine passes at the slice, four at the ingress and five at the top. The timing ECO (flow/eco.mk)
-# repairs each routed level before its final stage: the slice in three rounds (the second with the detour guides, the
-# third a route of its marked nets alone), the ingress in three (the third with hold) and the top in two. Thread
+# repairs each routed level before its final stage: the slice in four rounds (the second with the detour guides, the
+# third and fourth routes of its marked nets with 16 and 24 passes), the ingress in three (the third with hold) and the top in two. Thread
 # counts are those of the recorded runs, since the router's results follow them. The slice's first recorded round
 # ran before the detour guides existed, which a rebuild now applies in that round too.
 signoff:
@@ -35,12 +35,14 @@ signoff:
 	$(MAKE) slice-eco-again ECO_ROUTE_PASSES=8 NUM_CORES=6
 	$(MAKE) slice-eco-again slice_ECO_DETOUR_UM= ECO_REROUTE_MARKED=1 ECO_HOLD=0 ECO_SETUP_ITERATIONS=0 \
 	  ECO_ROUTE_PASSES=16 NUM_CORES=6
+	$(MAKE) slice-eco-again slice_ECO_DETOUR_UM= ECO_REROUTE_MARKED=1 ECO_HOLD=0 ECO_SETUP_MARGIN=0 ECO_SETUP_ITERATIONS=0 \
+	  ECO_ROUTE_PASSES=24 NUM_CORES=4
 	$(MAKE) ingress-eco-again ingress_ECO_HOLD=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_MARKED=1 ECO_ROUTE_PASSES=8 NUM_CORES=6
 	$(MAKE) slice-final-only ingress-final-only NUM_CORES=6
 	$(MAKE) slice-views ingress-views
 	$(MAKE) top-route-only ROUTE_PASSES=4 NUM_CORES=6
 	$(MAKE) top-eco NUM_CORES=6
-	$(MAKE) top-eco-again NUM_CORES=8
+	$(MAKE) top-eco-again ECO_REROUTE_MARKED=1 NUM_CORES=8
 	$(MAKE) top-final-only NUM_CORES=8
 	$(SIGNOFF) signoff/xbar_slice.toml
 	$(SIGNOFF) signoff/xbar_ingress.toml

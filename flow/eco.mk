@@ -24,8 +24,10 @@ slice_ECO_HOLD_SKIP_INPUTS = land_flit* land_valid* wake out_credit
 # At the top the cluster flits and valids run from their ports to the ingress's pins over plain wires, with no room
 # for a buffer, so a hold miss there lies inside the ingress. On top route run 23 the first round's hold repair spent
 # its 400 iterations on in2_flit[53] (-98.1 ps by its two-corner estimate) without a buffer, and left the broadcast's
-# misses into the stations unrepaired.
-top_ECO_HOLD_SKIP_INPUTS = in*_flit* in*_valid
+# misses into the stations unrepaired. The scan inputs meet the partitions' pins the same way: the second round,
+# which left out only the cluster inputs, spent its iterations on scan_in[37] into u_ingress/scan_in[1] and kept no
+# buffer (top_whole25); scan_in joined the list after that round.
+top_ECO_HOLD_SKIP_INPUTS = in*_flit* in*_valid scan_in*
 
 # How far, in um, a net's global route guides may reach beyond its pins' box before the ECO guides it over that box
 # and routes it again (summed over width and height), and the margin round the box; empty keeps every guide

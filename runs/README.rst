@@ -569,6 +569,51 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - 118
      - -
 
+   * - ``xbar_ingress``
+     - `short reset`_, second round without the delay cell, clock gate buffers moved (ingress_whole14)
+     - GDS, whole sign-off
+     - -107.2
+     - -5,958
+     - -43.3 (FF, 254 endpoints)
+     - -
+     - 1
+     - 7,089
+   * - ``xbar_slice``
+     - `short reset`_, third ECO round after the detour guides (slice_whole14)
+     - GDS, whole sign-off
+     - +7.4
+     - 0
+     - -17.8 (TT, 13 endpoints, inputs)
+     - -
+     - 169
+     - 3,203
+   * - ``xbar_ingress``
+     - `short reset`_, third ECO round with hold on the failing cluster inputs (ingress_whole15)
+     - GDS, whole sign-off
+     - -112.0
+     - -8,431
+     - -2.7 (FF, 62 endpoints)
+     - -
+     - 0
+     - 7,105
+   * - ``xbar_slice``
+     - `short reset`_, fourth ECO round, 25 router passes (slice_whole15)
+     - GDS, whole sign-off
+     - +7.4
+     - 0
+     - -17.1 (FF, 38 endpoints, inputs)
+     - -
+     - 49
+     - 3,203
+   * - ``xbar_top``
+     - `short reset`_, top route run 23 after two ECO rounds (top_whole25)
+     - GDS, whole sign-off
+     - -141.5
+     - -4,069
+     - -7.9 (FF, 206 endpoints)
+     - 0
+     - 9
+     - TOPAREA
 
 .. _short reset: short_reset.rst
 .. _slice placement: slice_placement.rst

@@ -150,6 +150,19 @@ route's violations (``ECO_REROUTE_MARKED``).
        and 169 markers by sign-off's checker (165 there); 25 LVS shorts and 31 drc markers there; port register skew
        45.50 ps against 45.45 ps at SS (one landing register); bench, coverage, mutants, gatesim, IR, rtl, equiv
        pass
+   * - 4
+     - ``make slice-eco-again slice_ECO_DETOUR_UM= ECO_REROUTE_MARKED=1 ECO_HOLD=0 ECO_SETUP_MARGIN=0
+       ECO_SETUP_ITERATIONS=0 ECO_ROUTE_PASSES=24`` (four threads): the 90 nets of round 3's violations and 4 that
+       the repair changed routed again; final stage and views; signed off whole as slice_whole15
+     - setup passes at every corner and mode (+7.4 ps at SS); hold -16.9, -17.1 and -17.1 ps at SS, TT and FF at
+       the landing flits (3, 12 and 38 endpoints); 49 router violations and 49 markers by sign-off's checker, all
+       beside the east data pins; 11 LVS shorts and 6 drc markers (M4.S.2) there; clocks pass (port register skew
+       within 45.45 ps); electrical, bench, coverage, mutants, gatesim, IR, rtl, equiv pass
+
+The router's count over round 4's 25 passes was 1,145, 551, 427, 413, 364, 339, 309, 309, 315, 315, 291, 266, 221,
+169, 169, 169, 135, 1,378, 325, 216, 123, 49, 49, 49 and 49: the late passes, which a round of 17 passes does not
+reach, took it from 169 to 49, and the last four changed nothing. The setup that the detour guides won in round 2
+held through rounds 3 and 4.
 
 Ingress
 -------
@@ -181,3 +194,89 @@ Ingress
 The ECO's own two-corner extraction after round 3 read setup -112.0 ps and hold +3.5 ps at the fast corner. A hold
 repair of every cluster input bit had left the strip unroutable (ECO 4 of the layout at 443d61a); 113 buffers on the
 failing inputs alone routed clean in eight passes.
+
+Top
+---
+
+``make top-ingress-margins``, run by hand on top route run 23's routed database before its ECO (``MARGIN_ODB`` the
+router's ``5_route.odb``, ``MARGIN_SPEF`` the ECO's extraction of it), with the partitions' first ECO views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Paths through the ingress's pins
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - launched: broadcast
+     - 6.5
+     - -24.5
+   * - launched: cluster credits (through the ``in<p>_credit`` gates)
+     - -17.2
+     - 131.6
+   * - launched: accepts
+     - 289.6
+     - 10.6
+   * - captured: cluster valids
+     - 80.6
+     - -8.4
+   * - captured: cluster flits
+     - 27.8
+     - -52.2
+   * - captured: slice credits
+     - 184.1
+     - 89.7
+   * - captured: settings and reset
+     - 161.7
+     - 85.7
+
+The ingress's clock pin stood at 409.9 ps at SS and 238.6 ps at FF. The chain edit of the layout at 443d61a would
+have taken about 54 ps off the pin at SS and left the flits at about -26 ps; ``top_ECO_CHAIN`` now takes one LVT
+delay buffer out of the chain of 13 and makes the next RVT, about 18 ps at SS and 13 ps at FF. The flits' hold miss
+at FF is the ingress's own (ingress_whole14 missed hold by 43.3 ps on the same bits), and the top's ports meet those
+pins over plain wires, so that the top cannot repair it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Round
+     - Run
+     - Result
+   * - 1
+     - ``make top-eco NUM_CORES=6`` on route run 23, with the slice's first ECO views and the ingress's second
+       round views: the chain edit, 39 buffers on 21 long clock wires (5 taken back out of the partitions' clock
+       nets), 12 setup and 6 hold buffers
+     - by the ECO's own extraction setup -333.5 ps and hold -82.6 ps at FF; router violations 118 before and 31
+       after five passes. The hold repair spent its 400 iterations on ``u_ingress/in2_flit[53]``, which it cannot
+       reach, and the worst setup paths ran into ``u_slice3/land_flit[195]``, the slice's own worst input. The
+       step's last line failed (``invalid command name "}"``) after the database was written, since the script
+       was edited while it ran; the database was taken as the round's result.
+   * - 2, first try
+     - ``make top-eco-again NUM_CORES=6 ECO_REROUTE_MARKED=1`` with the cluster flits and valids left out of the
+       hold repair (``top_ECO_HOLD_SKIP_INPUTS``), on the slice's second round views and the ingress's third
+     - stopped by the kernel's out-of-memory killer in the router's second pass (20.6 GB, beside the slice's fourth
+       round and two sign-off runs)
+   * - 2
+     - ``make top-eco-again ECO_REROUTE_MARKED=1 NUM_CORES=8``, beside the slice's fourth round and a CI run, on the
+       slice's third round views and the ingress's third; final stage; signed off whole as top_whole25
+     - by the ECO's own extraction setup -141.5 ps and hold -7.9 ps at FF; 36 setup buffers; the hold repair found
+       186 endpoints, spent its iterations on ``u_ingress/scan_in[1]``, which its port meets over a plain wire as
+       the cluster inputs do, and kept no buffer (RSZ-0064); router violations 31 before and 9 after five passes
+       (2,025, 111, 60, 9 and 9)
+
+Layouts
+-------
+
+The slice after its fourth ECO round (slice_whole15), from ``flow/common/picture.tcl`` on its ``6_final.odb``:
+
+.. image:: img/xbar_slice_routed_rebuild.png
+
+The ingress after its third round (ingress_whole15):
+
+.. image:: img/xbar_ingress_routed_rebuild.png
+
+Top route run 23 after its two ECO rounds, the station band between the strip and slices 1 and 2
+(``PICTURE_AREA="140 150 300 220"``):
+
+.. image:: img/xbar_top_routed_run23_band.png

@@ -23,18 +23,18 @@ xbar_slice,bench_cycles,14101
 xbar_slice,bench_flits_per_cycle,3.97
 xbar_slice,bench_idle_end_ns,2852.54
 xbar_slice,bench_idle_start_ns,125.542
-xbar_slice,cell_area_um2,3203.24
+xbar_slice,cell_area_um2,3203.3
 xbar_slice,core_area_um2,16748.7
 xbar_slice,die_area_um2,17320.3
 xbar_slice,excepted_endpoints,2
 xbar_slice,exceptions,3
-xbar_slice,hold_slack_ns,-0.017835
+xbar_slice,hold_slack_ns,-0.017149
 xbar_slice,period_ns,0.909
-xbar_slice,power_mw,49.4202
+xbar_slice,power_mw,49.421
 xbar_slice,setup_slack_ns,0.007449
 xbar_slice,synth_cells,13776
 xbar_slice,timed_endpoints,14440
-xbar_slice,wire_length_um,358503
+xbar_slice,wire_length_um,358551
 xbar_top,bench_accept_to_port_cycles,6
 xbar_top,bench_credit_return_cycles,5
 xbar_top,bench_cycles,14101

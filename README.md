@@ -11,26 +11,23 @@ stations and an APB register block on its own 100 MHz clock.
 
 The design is **not signed off**. The RTL was mended for `rst_n` pulses of one `clk` period (the link outputs are
 forced to 0 from the fall of `rst_n`, and the fabric half of the settings handshake waits for the APB side to see the
-reset), and every level was then built again from synthesis. None of the new layouts is signed off yet: the slice's
-(slice_whole13) misses setup by 385.5 ps at a landing input with 19 LVS shorts in one congested corner, the ingress's
-first ECO (ingress_whole13) misses setup by 100.0 ps, and the top (route run 23) is routed with 118 router violations
-but not repaired ([short rst_n and the rebuild](runs/short_reset.rst)). The rest of this section and the Targets
-table describe the layouts at commit 443d61a, which the present flow no longer builds.
+reset), and every level was then built again from synthesis, routed, and repaired by timing ECO rounds on its routed
+database ([short rst_n and the rebuild](runs/short_reset.rst)). Signed off whole:
 
-Every level has the full RTL, the testbench, constraints by mode and a designed
-floorplan, and every level has been routed, streamed and run whole through `signoff`. The partitions were budgeted
-from flat timing of the routed top (specification, section Port budgets of the partitions), with three groups split
-again on top route run 21, and each partition was then repaired to those budgets by a timing ECO on its routed
-database. Signed off whole, the slice misses setup by 38.5 ps inside (slice_whole12) and the ingress by 36.5 ps across its
-strip, after a delay cell on its east port's arrival leaf and a second ECO round (ingress_whole12); both miss hold
-only at inputs against their budget minima, and the ingress keeps 1 router marker. The top is top route run 22, rebuilt on the slice's
-current abstract and repaired by two timing ECO rounds, which also bring the ingress's clock pin about 50 ps earlier by
-an edit of its delay chain and buffer the long clock wires to registers beside their pins. Signed off whole
-(top_whole24), every path inside passes setup; the scan_out[1] port, 455 um from slice 0's pin, misses the nominal
-budget of the functional mode by 52.6 ps, and hold misses by 6.8 ps at FF at slice 0's L2 credit input. It has 192
-router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top route](runs/top_route.rst), run 22).
+- The slice (slice_whole15, four ECO rounds) meets setup at every corner and misses hold by 17.1 ps at the landing
+  flits against their budget minimum. Its band of landing registers below the north edge is full to the router:
+  49 router markers, 11 LVS shorts and 6 drc markers remain in one corner beside its east data pins.
+- The ingress (ingress_whole15, three rounds) misses setup by 112.0 ps on port 0's arrival-to-entry-valid logic and
+  hold by 2.7 ps at FF on cluster flits. LVS, drc and routing are clean; the routing item failed only on a pending
+  row that no longer applied, which is gone.
+- The top (top route run 23 after two ECO rounds, top_whole25) misses setup by 141.5 ps on a broadcast repeater
+  chain into slice 3 and hold by 7.9 ps at FF at the ingress's scan input. It has 9 router markers, and 10 LVS
+  shorts, most of them the slice's own. Its slice abstract is the early one from the slice's tree, which the
+  slice's final abstract no longer matches at the block's side edges (the macros check fails).
 
-![Top route run 22 after its two ECO rounds: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run22_band.png)
+The figures below name their runs; rows marked "layout at 443d61a" were not measured again on the rebuilt levels.
+
+![Top route run 22 after its two ECO rounds, layout at 443d61a: the station band between the strip and slices 1 and 2](runs/img/xbar_top_routed_run22_band.png)
 
 ## Targets
 
@@ -40,22 +37,22 @@ router markers, 188 of them on the broadcast's M8 wires, and 9 LVS shorts ([top 
 | Accept to slice port | at most 8 cycles | 6 | bench run `latency` |
 | Credit return | at most 6 cycles | 5 | bench run `latency` |
 | Coverage, lines and branches | 90% at every level | 100% at every level | `signoff --only coverage` on each level |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20 (RTL before the short-reset mend); slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole24, slice_whole14 and ingress_whole15, [bench and mutants](runs/bench_mutants.rst) |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 19/20; slice 28/30 and 20/20 and ingress 30/30 and 19/20, each with its block bench (`tb/xbar_slice_tb.sv`, `tb/xbar_ingress_tb.sv`); by the top bench alone, which binds at a release, 25/30 at both partitions (a miss there) | `signoff --only mutants`, whole runs top_whole25, slice_whole15 and ingress_whole15, [bench and mutants](runs/bench_mutants.rst) |
 | Setup after the tree, SS, estimated wires | no negative slack | slice -13.6 ps, ingress -2.2 ps | [partition routes](runs/partition_routes.rst), second routes; layout at 443d61a |
 | Hold after the tree, estimated wires | no negative slack | slice +8.7 ps, ingress +10.3 ps | [partition routes](runs/partition_routes.rst), second routes; layout at 443d61a |
 | Skew within a partition | at most 100 ps | spread at the tree stage: slice 82 ps, ingress 28 ps; sign-off's clocks check passes the routed slice | [partition clock tree trials](runs/partition_clock_tree.rst), whole `signoff run`; layout at 443d61a |
-| Insertion delay, whole hierarchy | at most 595 ps | 727.7 ps at SS, flat on the levels of top route run 22 after its two ECO rounds with the partitions' last ECOs (a miss; 680.5 ps on run 21 after its second ECO, 851.7 ps on run 7); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views | `make flat-timing FLAT_STAGE=final` (build/flat24), `make slice-views ingress-views`; layout at 443d61a |
-| Skew, whole hierarchy | at most 100 ps | 210.2 ps at SS and 127.2 ps at FF on the same levels (a miss; 169.3 ps on run 21 after its second ECO); the latest pins are slice 0's SRAMs and registers, whose clock chain the ECO's long-wire step buffered too (four buffers, mean 664.8 ps against 567.7 to 616.5 ps at the other slices), and top registers beside their pins (deliver[0] at 727.7 ps) | `make flat-timing FLAT_STAGE=final`; layout at 443d61a |
-| Flat timing, every mode and corner | no negative slack | top route run 22 after its two ECO rounds: func setup -39.1 ps (SS, at scan_out[1]; -36.5 ps inside the ingress), passes at FF; hold -28.1 ps (SS) and -20.7 ps (FF) in func, -32.5 and -21.6 ps in shift; shift setup passes (misses; run 21 after its second ECO: setup -52.8 ps, hold -28.0 ps) | `make flat-timing FLAT_STAGE=final` (build/flat24), [top route](runs/top_route.rst); layout at 443d61a |
-| Setup and hold after routing, every mode and corner | no negative slack | slice setup -38.5 ps, hold -24.6 ps at inputs against their budget minima (slice_whole12); ingress setup -36.5 ps, hold -17.2 ps at inputs (ingress_whole12); top route run 22 after its two ECO rounds: setup -52.6 ps at the scan_out[1] port alone and hold -6.8 ps (FF) at slice 0's out_credit (top_whole24) (misses; -247.6, -116.0 and -120.1 ps before) | whole `signoff run` of each level, [partition ECO](runs/partition_eco.rst), [top route](runs/top_route.rst) |
-| Routing and layout rules | no marker | slice passes routing, DRC and LVS; ingress passes LVS and DRC, 1 router marker (ingress_whole12); top route run 22 after its two ECO rounds: 192 markers by the checker, 9 shorts in its LVS trace, 1,175 drc markers in 260 of 1,296 windows, all but 2 on the router's M8 wires in the band (misses) | whole `signoff run` (top_whole24), [partition routes](runs/partition_routes.rst), [top route](runs/top_route.rst) |
+| Insertion delay, whole hierarchy | at most 595 ps | 745.6 ps at SS, flat on the levels of top route run 23 after its two ECO rounds with the partitions' last rounds (a miss; 727.7 ps on run 22 at 443d61a); partitions alone 346 ps (slice) and 266 ps (ingress) at SS in their routed views at 443d61a | `make flat-timing FLAT_STAGE=final` (build/flat25), `make slice-views ingress-views` |
+| Skew, whole hierarchy | at most 100 ps | 242.5 ps at SS and 133.4 ps at FF on the same levels (a miss; 210.2 and 127.2 ps on run 22 at 443d61a) | `make flat-timing FLAT_STAGE=final` (build/flat25) |
+| Flat timing, every mode and corner | no negative slack | top route run 23 after its two ECO rounds: func setup -168.1 ps at SS, passes at FF; hold -24.1 ps (SS) and -22.8 ps (FF) in func, -32.4 and -27.3 ps in shift; shift setup passes (misses; run 22 at 443d61a: setup -39.1 ps, hold -28.1 ps) | `make flat-timing FLAT_STAGE=final` (build/flat25), [short rst_n and the rebuild](runs/short_reset.rst) |
+| Setup and hold after routing, every mode and corner | no negative slack | slice setup passes (+7.4 ps at SS), hold -17.1 ps at landing flits against their budget minimum (slice_whole15); ingress setup -112.0 ps on port 0's arrival-to-entry-valid logic, hold -2.7 ps at FF on cluster flits (ingress_whole15); top route run 23 after its two ECO rounds: setup -141.5 ps on a broadcast repeater chain into slice 3, hold -7.9 ps (FF) at the ingress's scan input (top_whole25) (misses) | whole `signoff run` of each level, [short rst_n and the rebuild](runs/short_reset.rst) |
+| Routing and layout rules | no marker | slice: 49 router markers, 11 LVS shorts and 6 drc markers in one corner beside its east data pins (slice_whole15); ingress passes routing, LVS and drc (ingress_whole15); top route run 23 after its two ECO rounds: 9 router markers, 10 shorts in its LVS trace, and its slice abstract differs from the routed slice's at the block's side edges (top_whole25) (misses) | whole `signoff run` of each level, [short rst_n and the rebuild](runs/short_reset.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
 | Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress`; layout at 443d61a |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top; layout at 443d61a |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed after the timing ECO: slice 57.6%, ingress 65.7% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final`; layout at 443d61a |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share`; layout at 443d61a |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Idle power | at most 15% of full load | routed and extracted: slice 6.61% and ingress 11.21% after the timing ECO; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
+| Idle power | at most 15% of full load | routed and extracted: slice 5.58% after its first ECO round on the rebuilt layout; ingress 11.21% after the timing ECO at 443d61a; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 22 after its two ECO rounds: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole runs top_whole24, slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
@@ -131,40 +128,33 @@ measurement, not a check.
 
 ## Open
 
-- The rebuild on the mended RTL is not closed ([short rst_n and the rebuild](runs/short_reset.rst)). The slice's new
-  placement routes a landing flit through a hold buffer into a congested corner beside its west data pins (setup
-  -385.5 ps, 19 LVS shorts, 169 router violations after its ECO); a second slice ECO round was stopped unfinished. The
-  ingress without the delay cell and with five clock buffers sized up reads -107.2 ps by the ECO's own extraction and
-  is not signed off. The top is routed (118 router violations) but has no ECO, final stage or sign-off, and its
-  ingress clock chain edit (`top_ECO_CHAIN`) was measured on the old ingress. The rows in `signoff/pending` and
-  `runs/signoff.csv` describe the layouts at 443d61a. `make signoff` runs the stages in the order of this rebuild.
-
+- The rebuilt layouts are not signed off ([short rst_n and the rebuild](runs/short_reset.rst)). `signoff/pending` holds the open rows of the last whole runs (slice_whole15,
+  ingress_whole15, top_whole25), and `runs/signoff.csv` their figures. `make signoff` runs the stages and ECO rounds in
+  the order of this rebuild; the slice's first round and the top's hold list (`scan_in` joined it after the top's
+  second round) now differ from the recorded runs.
 - Throughput: the bench's default seed gives 3.97, but ten seeds give a mean of 3.945 against the 3.95 limit. The
   four-entry port queues fill with flits for a slice that has used its 67 credits, and the other slices then run dry.
   The candidate changes alter the architecture ([throughput](runs/throughput.rst)).
-- Partition timing against the budgets (specification, Port budgets of the partitions, with three groups split on
-  top route run 21): the slice misses setup by 38.5 ps inside, from a landing register through bank select into a
-  data SRAM's write word, and the ingress by 36.5 ps from its east port's arrival register across the strip into
-  port 0's entry valids, and by 6.2 ps at a broadcast wake (ingress_whole12). Both miss hold only at inputs against
-  their budget minima (slice -24.6 ps on the landing flits, ingress -17.2 ps on the cluster inputs): a repair of every such bit stopped at the slice's cap of 10% more cells
-  and left the ingress's strip unroutable (ECO 4), so the ECOs leave those inputs' hold to the budget split
-  ([partition ECO](runs/partition_eco.rst)). The ingress keeps 1 router marker.
-- Top timing (top route run 22 after its two ECO rounds, top_whole24): every path inside passes setup; the scan_out[1]
-  port misses by 52.6 ps the nominal 45.5 ps that the functional mode leaves the outside (slice 0's pin is 455 um from
-  the port on the east edge, through seven buffers; in run 21 it passed), and hold misses by 6.8 ps at FF from the
-  out0_credit port into slice 0 (16 endpoints). Flat (build/flat24), setup is -39.1 ps at that port and -36.5 ps
-  inside the ingress, hold -28.1 ps at SS, the insertion delay 727.7 ps and the skew 210.2 ps at SS: the ECO's
-  long-wire step also buffered slice 0's clock chain, which put slice 0 about 50 to 100 ps later than the other
-  slices. The step should be held to the register tree's leaves. The cluster inputs' window at the top is narrow: the
-  ingress pin's place was set by an edit of its delay chain (`top_ECO_CHAIN`), after `make top-ingress-margins`
-  showed no whole number of LVT buffers fits it.
-- Top layout (run 22 after its two ECO rounds): 192 router markers, 188 of them on the broadcast's M8 wires in the
-  band (76 shorts, 66 minimum steps, 46 spacings), and 9 LVS shorts between broadcast nets there; run 21 had 100
-  markers and 18 shorts. Its 1,175 drc markers lie on the same M8 wires, all but 2 M4 spacings: short jogs and stubs beside wires on the
-  next track, which the technology LEF gives the router no rule for. A top routed up to M7 alone overflowed on 28,947
-  gcell edges, so M8 stays for the broadcast.
-- Top clocks: port register skew 69.2 ps against 45.5 ps at SS, and clock slew up to 80.6 ps at TT on 14 pins (140.9
-  ps on 44 in run 21), the worst at a reset register beside its slice pin.
+- Slice layout: the band of landing registers, input buffers and hold buffers below the north edge is full to the
+  router. Each ECO round's changes there leave router markers in one corner (169 after rounds 1 and 3, 49 after
+  round 4's 25 passes, with 11 LVS shorts and 6 drc markers in slice_whole15). A placement with room in the band, or
+  pins spread to the upper side edges, needs a new slice and a new top route. The slice misses hold by 17.1 ps at
+  the landing flits against their 30 ps budget minimum, which its ECO leaves to the budget split.
+- Ingress timing: setup -112.0 ps from port 0's arrival register through 11 gates and 5 buffers into its own entry
+  valids, on one clock leaf, so that no skew helps (ingress_whole15; -36.5 ps on the placement at 443d61a). Hold
+  -2.7 ps at FF on 62 cluster flit inputs after the third round's 113 hold buffers.
+- Top timing (top route run 23 after its two ECO rounds, top_whole25): setup -141.5 ps on the broadcast repeater
+  chains into slice 3 (seven BUFx12f repeaters, the last five about 100 ps each), -7.3 ps at the scan_out[1] port
+  against its nominal budget; hold -7.9 ps at FF at inputs that meet the partitions' pins over plain wires, where
+  the top's hold repair stalls (the cluster inputs and, after that round, the scan inputs are left out of it). Flat
+  (build/flat25): setup -168.1 ps, hold -24.1 ps at SS, insertion delay 745.6 ps and skew 242.5 ps at SS.
+- Top layout: 9 router markers (7 M3 spacings between supply rails and broadcast nets, an M4 short to VSS and a V6
+  cut spacing) and 10 shorts in the LVS trace, among them broadcast nets at slice pins that the slice's own shorts
+  join. The top was routed on the slice's early abstract, whose obstructions stop 1.08 um inside the block's side
+  edges, while the routed slice's reach 0.085 um of them: sign-off's macros check fails, and the nearest top router
+  marker lies 11.9 um from a slice's side edge. A top routed again on the final abstract would close this.
+- Top clocks: port register skew 98.3 ps against 45.5 ps at SS, and clock slew up to 92.0 ps at TT on 31 pins, the
+  worst at a reset register beside its pin.
 - Port buffers: 3,523 top ports meet the partitions' pins over plain wires with no buffer, which sign-off's electrical
   check fails. The strip and the slices stand at the die's edges with no rows between them and their ports.
 - At a release only the design's own bench binds for mutants, which is the top bench: both partitions would fail
