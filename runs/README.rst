@@ -613,7 +613,7 @@ standard-cell area without the macros. A dash means the stage did not produce th
      - -7.9 (FF, 206 endpoints)
      - 0
      - 9
-     - TOPAREA
+     - 6,879
 
 .. _short reset: short_reset.rst
 .. _slice placement: slice_placement.rst

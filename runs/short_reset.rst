@@ -263,7 +263,17 @@ pins over plain wires, so that the top cannot repair it.
      - by the ECO's own extraction setup -141.5 ps and hold -7.9 ps at FF; 36 setup buffers; the hold repair found
        186 endpoints, spent its iterations on ``u_ingress/scan_in[1]``, which its port meets over a plain wire as
        the cluster inputs do, and kept no buffer (RSZ-0064); router violations 31 before and 9 after five passes
-       (2,025, 111, 60, 9 and 9)
+       (2,025, 111, 60, 9 and 9). top_whole25: setup -141.5 ps at func SS (133 endpoints; the broadcast station's
+       out_flit[107] through seven repeaters, the last five about 100 ps each, into u_slice3/land_flit[107]) and
+       -7.3 ps at scan_out[1]; hold -7.9 ps at FF (206 endpoints, scan_in[37] into u_ingress/scan_in[1] the worst);
+       9 router markers; 10 shorts in the LVS trace; 996 drc markers in 260 of 1,296 windows (974 M8.S.5 and
+       14 M8.S.4 on the broadcast's M8 wires, 6 M4.S.2 at slice 0's own markers, 2 M6.AUX.3 0.7 um inside slice 1's
+       west edge); macros fails, since the top was routed on the slice's early abstract, whose obstructions span
+       x = 1.08 to 110.712 um against 0.085 to 111.053 um in the routed slice's; port register skew 98.3 ps and
+       clock slew 92.0 ps at TT on 31 pins; 3 slew pins at SS; IR 0.733% (VDD) and 0.688% (VSS), 1.333% and 1.396%
+       with the slice's (``scripts/ir_drop_sum.py``); bench 16 of 16, coverage, mutants (27 of 30 and 19 of 20),
+       gatesim, crossings, equiv, rtl pass. Its levels item ran at the run's start, 14 minutes before
+       slice_whole15 wrote its report, and found no run of the slice's GDS.
 
 Layouts
 -------
@@ -280,3 +290,11 @@ Top route run 23 after its two ECO rounds, the station band between the strip an
 (``PICTURE_AREA="140 150 300 220"``):
 
 .. image:: img/xbar_top_routed_run23_band.png
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_STAGE=final FLAT_WORK=build/flat25`` on top route run 23 after its two ECO rounds, with
+slice_whole15's and ingress_whole15's netlists and parasitics, failed in all four sessions (495 s): func setup
+-168.1 ps at SS and +131.5 ps at FF; hold -24.1 ps at SS and -22.8 ps at FF in func, -32.4 and -27.3 ps in shift;
+clock insertion delay 745.6 ps at SS against 595 ps, and skew 242.5 ps at SS and 133.4 ps at FF against 100 ps.

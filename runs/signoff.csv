@@ -41,16 +41,16 @@ xbar_top,bench_cycles,14101
 xbar_top,bench_flits_per_cycle,3.97
 xbar_top,bench_idle_end_ns,2852.54
 xbar_top,bench_idle_start_ns,125.542
-xbar_top,cell_area_um2,6874.4
+xbar_top,cell_area_um2,6878.46
 xbar_top,core_area_um2,126484
 xbar_top,die_area_um2,128158
-xbar_top,excepted_endpoints,336
-xbar_top,exceptions,14
-xbar_top,hold_slack_ns,-0.006789
+xbar_top,excepted_endpoints,352
+xbar_top,exceptions,15
+xbar_top,hold_slack_ns,-0.007872
 xbar_top,max_delays_ns,0.909
 xbar_top,period_ns,0.909
-xbar_top,power_mw,251.441
-xbar_top,setup_slack_ns,-0.052625
-xbar_top,synth_cells,7247
-xbar_top,timed_endpoints,36928
-xbar_top,wire_length_um,1.52299e+06
+xbar_top,power_mw,57.067
+xbar_top,setup_slack_ns,-0.141501
+xbar_top,synth_cells,7295
+xbar_top,timed_endpoints,36934
+xbar_top,wire_length_um,1.5212e+06

@@ -53,7 +53,7 @@ The figures below name their runs; rows marked "layout at 443d61a" were not meas
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share`; layout at 443d61a |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
 | Idle power | at most 15% of full load | routed and extracted: slice 5.58% after its first ECO round on the rebuilt layout; ingress 11.21% after the timing ECO at 443d61a; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 22 after its two ECO rounds: top 1.74% on VDD and 1.57% on VSS; with the slice's 0.600% and 0.596% the sum is 2.34% and 2.17% (passes) | whole runs top_whole24, slice_whole12 and ingress_whole12, `scripts/ir_drop_sum.py`, [power grids](runs/power_grids.rst) |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 23 after its two ECO rounds: top 0.733% on VDD and 0.688% on VSS; with the slice's 0.600% and 0.708% the sum is 1.333% and 1.396% (passes; run 22 at 443d61a gave 1.74% and 1.57% at the top) | whole runs top_whole25, slice_whole15 and ingress_whole15, `make ir-drop-sum` run by hand on those reports, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
 
