@@ -275,6 +275,12 @@ pins over plain wires, so that the top cannot repair it.
        gatesim, crossings, equiv, rtl pass. Its levels item ran at the run's start, 14 minutes before
        slice_whole15 wrote its report, and found no run of the slice's GDS.
 
+On the layouts of slice_whole15 and ingress_whole15, ``FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress``
+passed (9 chains of 314 flops at most, and 33 of 355), and ``make idle-power-slice idle-power-ingress`` gave 5.59%
+(0.4924 mW idle against 8.8143 mW) and 10.76% (1.8983 mW against 17.6496 mW). Not run on the rebuilt layouts:
+``make scan-flush-top``, ``make idle-power-top``, ``make utilization-slice utilization-ingress``, ``make vt-share``
+and ``make channel-width``.
+
 Layouts
 -------
 

@@ -47,12 +47,12 @@ The figures below name their runs; rows marked "layout at 443d61a" were not meas
 | Setup and hold after routing, every mode and corner | no negative slack | slice setup passes (+7.4 ps at SS), hold -17.1 ps at landing flits against their budget minimum (slice_whole15); ingress setup -112.0 ps on port 0's arrival-to-entry-valid logic, hold -2.7 ps at FF on cluster flits (ingress_whole15); top route run 23 after its two ECO rounds: setup -141.5 ps on a broadcast repeater chain into slice 3, hold -7.9 ps (FF) at the ingress's scan input (top_whole25) (misses) | whole `signoff run` of each level, [short rst_n and the rebuild](runs/short_reset.rst) |
 | Routing and layout rules | no marker | slice: 49 router markers, 11 LVS shorts and 6 drc markers in one corner beside its east data pins (slice_whole15); ingress passes routing, LVS and drc (ingress_whole15); top route run 23 after its two ECO rounds: 9 router markers, 10 shorts in its LVS trace, and its slice abstract differs from the routed slice's at the block's side edges (top_whole25) (misses) | whole `signoff run` of each level, [short rst_n and the rebuild](runs/short_reset.rst) |
 | Broadcast fits the top | no global-route overflow | no overflow in runs 18, 20 and 21; 128 to 200 in runs 11 to 17, with the trunks ending at the band's middle | [top route](runs/top_route.rst) runs 9 to 21 |
-| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists (25,792 flops, on top route run 15's placement); the routed slice (9 chains) and ingress (33 chains) flush too | `make scan-flush-top`, `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress`; layout at 443d61a |
+| Scan chains | at most 400 flops | 78 chains with 355 flops at most (slice 314, ingress 355), all flushed through the three placed netlists at 443d61a (25,792 flops, on top route run 15's placement); the rebuilt routed slice (9 chains, 2,824 flops) and ingress (33 chains, 11,687 flops) of slice_whole15 and ingress_whole15 flush too | `make scan-flush-top` (layout at 443d61a), `FLUSH_STAGE=6_final make scan-flush-slice scan-flush-ingress` |
 | Plain channels | at most 12 um | 11.99 um between slices | `make channel-width` on the placed top; layout at 443d61a |
 | Utilization at the start | slice 52%, ingress 58% | placed: slice 55.6%, ingress 62.2%; routed after the timing ECO: slice 57.6%, ingress 65.7% (72.7% in the first route) | `make utilization-slice utilization-ingress LAYOUT_STAGE=6_final`; layout at 443d61a |
 | SLVT share | at most 25% of cells | 0% in the placed slice and ingress | `make vt-share`; layout at 443d61a |
 | No control output unknown after reset | four-state simulation | pass, 0 unknown samples in 400 cycles | `make reset-xcheck` (Icarus) |
-| Idle power | at most 15% of full load | routed and extracted: slice 5.58% after its first ECO round on the rebuilt layout; ingress 11.21% after the timing ECO at 443d61a; top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
+| Idle power | at most 15% of full load | routed and extracted: slice 5.59% (slice_whole15's layout) and ingress 10.76% (ingress_whole15's); top 8.82% on run 7 | `make idle-power-slice idle-power-ingress idle-power-top` |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | top route run 23 after its two ECO rounds: top 0.733% on VDD and 0.688% on VSS; with the slice's 0.600% and 0.708% the sum is 1.333% and 1.396% (passes; run 22 at 443d61a gave 1.74% and 1.57% at the top) | whole runs top_whole25, slice_whole15 and ingress_whole15, `make ir-drop-sum` run by hand on those reports, [power grids](runs/power_grids.rst) |
 
 Figures from estimated wires are estimates. The SRAMs have a typical-only model, which the constraints derate by 10%.
