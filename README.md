@@ -114,7 +114,7 @@ constraints (`flow/common/eco.tcl`, settings per level in `flow/eco.mk`: delay c
 buffers, buffers on long clock wires, the ingress's clock chain edit, inputs left out of the hold repair, and at the
 slice a guide over the pins' box for each net that the global router leads round a detour), `make slice-eco-again`,
 `ingress-eco-again` and `top-eco-again` run another round on the last round's routed database, and
-`make slice-final-only` (and so on) then runs the final stage alone. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
+`make slice-final-only` (and so on) then runs the final stage alone. `flow/archive/eco_443d61a.mk` keeps the ECO settings that name cells of the layouts at commit `443d61a` (the ingress's clock buffers and delay cell, and the top's chain edit); they apply in a checkout of that commit, and the build does not read the file. `make top-ingress-margins` prints the worst slack on each side of the ingress's pins
 at the top, one corner a session, which sets the edit of the ingress's clock chain (`top_ECO_CHAIN`); it is a
 measurement, not a check.
 
