@@ -368,8 +368,8 @@ Port enable
 
 A write to ``PORT_ENABLE`` is sent to the fabric as a whole word. ``STATUS.settings_synced`` is 0 from the write until
 the fabric has taken the word, and from the start of either reset until the word sent after it has been taken. A read
-whose setup phase comes four or more ``pclk`` cycles after the write completes, or six or more after the later reset
-ends, reads it as 1 unless another write or reset comes between. A disabled port returns no credits. It still accepts the flits that its cluster sends on credits it already holds, and
+whose setup phase is sampled at the sixth or a later ``pclk`` edge after the last write completes, or after the later
+reset ends, reads it as 1 unless another write or reset comes between. A disabled port returns no credits. It still accepts the flits that its cluster sends on credits it already holds, and
 delivers them normally. It counts the credits it holds back, and when it is enabled again it returns exactly that
 count, one per cycle. Once the port is enabled again and its queue is empty, the cluster holds four credits.
 
