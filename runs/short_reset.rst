@@ -40,6 +40,7 @@ Tests
 The top bench's ``fabric_reset`` test ends with 16 pulses of 909 to 959 ps at random phases under full uniform load,
 with every output checked at edges 1 to 4 after the rise, then 12 pulses with 0xFB in force, and a pulse 0.5 to
 3.8 ns after the ``pclk`` edge that completes a write of 0xFB, three times at each parity of the settings toggle.
+Eight more pulses follow with every port queue full (see `Cluster valids at edge 1`_).
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,65 @@ Flat timing
 slice_whole15's and ingress_whole15's netlists and parasitics, failed in all four sessions (495 s): func setup
 -168.1 ps at SS and +131.5 ps at FF; hold -24.1 ps at SS and -22.8 ps at FF in func, -32.4 and -27.3 ps in shift;
 clock insertion delay 745.6 ps at SS against 595 ps, and skew 242.5 ps at SS and 133.4 ps at FF against 100 ps.
+
+Cluster valids at edge 1
+========================
+
+After a pulse of one ``clk`` period the ingress ports are still running at edge 1 after the rise. Their reset is the
+partition's entry register ``rst_n_q``, which follows the top's ``ingress_rst_n`` register and ``u_rst_sync_clk``, so
+a port queue is first held in reset at the third edge after the fall. The start-up table lets a cluster drive
+``in<p>_valid`` at edges 1 to 4, and with a full queue the port wrote that flit over its head entry. The reset at the
+next edge cleared the queue, so nothing reached the pins or the counters, but the port's full-queue assertion,
+enabled by the port's own ``rst_n``, stopped the simulation. ``out<s>_credit`` reaches no running logic at edge 1,
+because the slices take their reset from the fall.
+
+The assertion in ``ingress_port`` now also needs ``rst_n_next``, the partition's ``rst_n`` ahead of ``rst_n_q``, so it
+skips an edge after which the port is reset. The owed-credit assertion and all logic are unchanged.
+
+The top bench's ``fabric_reset`` test gained eight pulses of one period, each with every port queue full (the L2
+slices keep every flit, so each slice uses its ingress credits and no cluster holds a credit). At edges 1 to 4 after
+the rise the bench drives ``in<p>_valid`` with a flit that the model never expects on about half the ports (one port
+in turn always among them, so every port drives at edge 1 in some pulse), and each ``out<s>_credit`` with a chance of
+0.7. It checks that those edges were all driven, that no such flit is delivered, the counters after each restart,
+every port's four initial credits, and both credit loops at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Without the change to the assertion
+     - With it
+   * - ``signoff --only bench`` at the top (full_queue_bench_before, full_queue_bench_after)
+     - 15 of 16: ``Assertion failed in xbar_tb.dut.u_ingress.g_port[0].u_port: flit sent into a full ingress
+       queue`` at the first pulse with full queues
+     - 16 of 16, every pulse ``ignored``, ``full queues: every slice took 8 L2 and 67 ingress credits``
+
+The change is to a simulation check alone, so the layouts of slice_whole15, ingress_whole15 and top_whole25 stand.
+Their input files were compared by hash with those runs' reports before these runs. On those layouts with the changed
+RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``signoff --only lock,design,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings`` on the ingress
+       (full_queue_ingress_logic)
+     - all pass: rtl 5 of 5 and equiv 5 of 5 (compared with ``scan_en`` = 0), gatesim 24 of 24, mutants 30 of 30
+       and 19 of 20, coverage 100%
+   * - the same on the top (full_queue_top_logic)
+     - all pass: rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24, mutants 27 of 30 and 19 of 20, crossings 6 of 6
+   * - ``make ingress-netlist`` into build/full_queue_synth
+     - the same netlist as ingress_whole15's ``1_2_yosys.v`` once the ``src`` attributes, which carry the shifted
+       source lines, are taken out
+   * - ``signoff --only lock,design,bench,coverage,mutants`` on the slice (full_queue_slice_function)
+     - all pass, with the same mutant results as slice_whole15 (28 of 30 and 20 of 20, and 83.3% and 75.0% by the
+       top bench alone)
+   * - ``make reset-xcheck``, ``make reset-xcheck-negative``
+     - pass (437 samples, every control output known), and fails as expected with its patch, whose hunk now names
+       the shifted line
+
+Not run with the changed RTL: the whole sign-off of any level, and the slice's logic checks, whose RTL did not
+change.

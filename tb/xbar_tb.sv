@@ -20,6 +20,7 @@ module xbar_tb;
   localparam int PROGRESS_CYCLES = 2000;
   localparam int SHORT_PULSES = 16;
   localparam int SETTINGS_PULSES = 12;
+  localparam int FULL_QUEUE_PULSES = 8;
   localparam int WRITE_ROUNDS = 3;
 
   // Clocks and resets
@@ -569,6 +570,29 @@ module xbar_tb;
     end
   endfunction
 
+  // Cluster valids and L2 credits that the fabric must ignore at edges 1 to 4 after the rise
+  bit start_noise = 1'b0;
+  logic [PORTS-1:0] noise_ports;
+  logic [4:1] noise_edges;
+  logic [PORTS-1:0] edge_one_ports;
+
+  // Drive them for the next edge, with flits that the model never expects
+  function automatic void drive_start_noise();
+    for (int p = 0; p < PORTS; p++) begin
+      in_valid[p] = noise_ports[p];
+      if (noise_ports[p]) begin
+        in_flit[p] = make_flit(p, -1);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      out_credit[s] = ($urandom_range(9, 0) < 7);
+    end
+    noise_edges[rise_edges + 1] = 1'b1;
+    if (rise_edges == 0) begin
+      edge_one_ports |= noise_ports;
+    end
+  endfunction
+
   // Check the link outputs that each clk edge samples after rst_n rises
   // A credit before the second pclk edge after the rise is one that a settings word sent before the reset has
   // released, because the APB side sees the fabric leave reset through two flops on pclk.
@@ -620,6 +644,9 @@ module xbar_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       serve_cluster(p);
+    end
+    if (start_noise && rst_n && rise_edges < 4) begin
+      drive_start_noise();
     end
     watch();
   end
@@ -1646,6 +1673,7 @@ module xbar_tb;
     partner_spread = 1'b0;
     short_reset_traffic();
     short_reset_settings();
+    short_reset_full_queues();
     finish_run();
   endtask
 
@@ -2007,6 +2035,81 @@ module xbar_tb;
     // Run traffic on the restarted fabric
     traffic(50, '1);
     cycles(400);
+  endtask
+
+  // Fill every port queue, with the L2 slices keeping each flit that they receive
+  // A cluster that holds no credit and has got none for 50 cycles has four flits in its port queue.
+  task automatic fill_port_queues(string what);
+    int waited;
+    bit full;
+    for (int s = 0; s < SLICES; s++) begin
+      l2_withhold[s] = 1'b1;
+    end
+    traffic(100, '1);
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      full = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (cluster_credits[p] != 0 || cycle - last_credit_cycle[p] < 50) begin
+          full = 1'b0;
+        end
+      end
+      if (waited > 2000) begin
+        fail($sformatf("%s: port queues not full after %0d cycles", what, waited));
+      end
+    end while (!full);
+    stop_traffic();
+  endtask
+
+  // rst_n pulses of one clk period with every port queue full, and cluster valids and L2 credits at edges 1 to 4
+  task automatic short_reset_full_queues();
+    int phase_ps;
+    int width_ps;
+    int checked_before;
+    longint fall_before;
+    string what;
+    set_l2_delay(1, 1);
+    edge_one_ports = '0;
+    for (int pulse = 0; pulse < FULL_QUEUE_PULSES; pulse++) begin
+      what = $sformatf("full queues, short rst_n %0d", pulse);
+      fill_port_queues(what);
+
+      // Drive valids on about half the ports, always including one port in turn
+      noise_ports = 8'($urandom) | (8'(1) << (pulse % PORTS));
+      noise_edges = '0;
+      checked_before = quiet_edges_checked;
+      fall_before = fall_cycle;
+      @(posedge clk);
+      #(real'($urandom_range(int'((clk_high_ns + clk_low_ns) * 1000.0) - 1, 1)) / 1000.0);
+      start_noise = 1'b1;
+      short_fabric_reset(phase_ps, width_ps);
+      for (int s = 0; s < SLICES; s++) begin
+        l2_withhold[s] = 1'b0;
+      end
+
+      // Edge 1 may come before the next falling edge of clk
+      drive_start_noise();
+      wait_short_restart(what, checked_before, fall_before);
+      start_noise = 1'b0;
+      if (noise_edges != 4'b1111) begin
+        fail($sformatf("%s: valids and credits driven at edges 0b%04b of 1 to 4", what, noise_edges));
+      end
+      read_counters();
+      note($sformatf("pulse %0d: %0d ps wide, %0d ps after a clk edge, valids on ports 0x%02h at edges 1 to 4, ignored",
+                     pulse, width_ps, phase_ps, noise_ports));
+    end
+    if (edge_one_ports != '1) begin
+      fail($sformatf("ports 0x%02h drove a valid at edge 1, expected every port", edge_one_ports));
+    end
+
+    // Run traffic on the restarted fabric and count both credit loops
+    traffic(50, '1);
+    cycles(300);
+    stop_traffic();
+    wait_drained(1000, "full queues");
+    check_link_credits("full queues");
   endtask
 
   initial begin

@@ -5,6 +5,7 @@ module ingress_port
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_n_next,
   input  logic              scan_en,
 
   input  logic              in_valid,
@@ -195,10 +196,14 @@ module ingress_port
   end
 
   // Check the queue and credit limits
+  // The full-queue check skips an edge after which rst_n falls. After an rst_n pulse of one period at the top, that
+  // edge is the pins' edge 1, whose in_valid must be ignored, and the reset at the next edge clears what it writes.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(in_valid && (&entry_valid)))
-        else $error("flit sent into a full ingress queue");
+      if (rst_n_next) begin
+        assert (!(in_valid && (&entry_valid)))
+          else $error("flit sent into a full ingress queue");
+      end
       assert (owed <= OWED_W'(PORT_DEPTH))
         else $error("ingress port owes more credits than PORT_DEPTH");
     end

@@ -114,6 +114,7 @@ module xbar_ingress
     ingress_port u_port (
       .clk(clk),
       .rst_n(rst_n_q),
+      .rst_n_next(rst_n),
       .scan_en(scan_en),
       .in_valid(in_valid[p]),
       .in_flit(in_flit[p]),

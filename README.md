@@ -12,7 +12,9 @@ stations and an APB register block on its own 100 MHz clock.
 The design is **not signed off**. The RTL was mended for `rst_n` pulses of one `clk` period (the link outputs are
 forced to 0 from the fall of `rst_n`, and the fabric half of the settings handshake waits for the APB side to see the
 reset), and every level was then built again from synthesis, routed, and repaired by timing ECO rounds on its routed
-database ([short rst_n and the rebuild](runs/short_reset.rst)). Signed off whole:
+database ([short rst_n and the rebuild](runs/short_reset.rst)). A later change to the ingress port's full-queue
+assertion, which lets it ignore `in<p>_valid` at edge 1 after such a pulse, changes no netlist: sign-off's rtl and
+equiv checks pass with it on the layouts below. Signed off whole:
 
 - The slice (slice_whole15, four ECO rounds) meets setup at every corner and misses hold by 17.1 ps at the landing
   flits against their budget minimum. Its band of landing registers below the north edge is full to the router:
@@ -59,9 +61,13 @@ Figures from estimated wires are estimates. The SRAMs have a typical-only model,
 
 ## RTL freeze
 
-The last RTL change is `35431ca` (short `rst_n`: the link outputs' reset gates and the handshake's wait for the APB
-side), which the top bench's `fabric_reset` test covers. The outline figures below were taken at `065405c`, the
-freeze proposed before it, whose synthesized sizes the mend changes by a few gates.
+The layouts were built from the RTL of `35431ca` (short `rst_n`: the link outputs' reset gates and the handshake's
+wait for the APB side), which the top bench's `fabric_reset` test covers. The RTL changed once more after it, in a
+simulation check alone: `ingress_port` enables its full-queue assertion only when its reset stays high at the next
+edge. Synthesis of the ingress then writes the same netlist apart from source-line attributes, and sign-off's rtl and
+equiv checks pass on the routed ingress and top ([short rst_n and the rebuild](runs/short_reset.rst), "Cluster valids
+at edge 1"). The outline figures below were taken at `065405c`, the freeze proposed before `35431ca`, whose
+synthesized sizes that mend changes by a few gates.
 The outlines that the utilization targets give at that RTL, from `scripts/utilization.tcl` on the synthesized
 netlists with the scan swap and taps:
 
