@@ -338,6 +338,9 @@ every port's four initial credits, and both credit loops at the end.
      - 15 of 16: ``Assertion failed in xbar_tb.dut.u_ingress.g_port[0].u_port: flit sent into a full ingress
        queue`` at the first pulse with full queues
      - 16 of 16, every pulse ``ignored``, ``full queues: every slice took 8 L2 and 67 ingress credits``
+   * - the same with ``BANKS`` = 3 in a copy of the tree (banks3_before, banks3_after)
+     - 15 of 16, the same assertion at the first pulse with full queues
+     - 16 of 16, ``every slice took 8 L2 and 66 ingress credits``
 
 The change is to a simulation check alone, so the layouts of slice_whole15, ingress_whole15 and top_whole25 stand.
 Their input files were compared by hash with those runs' reports before these runs. On those layouts with the changed
