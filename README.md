@@ -13,8 +13,8 @@ The design is **not signed off**. The RTL was mended for `rst_n` pulses of one `
 forced to 0 from the fall of `rst_n`, and the fabric half of the settings handshake waits for the APB side to see the
 reset), and every level was then built again from synthesis, routed, and repaired by timing ECO rounds on its routed
 database ([short rst_n and the rebuild](runs/short_reset.rst)). A later change to the ingress port's full-queue
-assertion, which lets it ignore `in<p>_valid` at edge 1 after such a pulse, changes no netlist: sign-off's rtl and
-equiv checks pass with it on the layouts below. Signed off whole:
+assertion, which no longer fires on an `in<p>_valid` at edge 1 after such a pulse (the port's reset at the next edge
+drops that flit), changes no netlist. Sign-off's rtl and equiv checks pass with it on the layouts below. Signed off whole:
 
 - The slice (slice_whole15, four ECO rounds) meets setup at every corner and misses hold by 17.1 ps at the landing
   flits against their budget minimum. Its band of landing registers below the north edge is full to the router:
